@@ -6,10 +6,10 @@ SHELL       := /bin/bash
 
 PARTITIONS := enc_slice enc_term
 LEVELS     := $(PARTITIONS) enc_top
-STAGES     := synth floorplan pdn scan place check constraints
+STAGES     := synth floorplan pdn scan place cts route final gds check constraints
 THREADS    ?= 4
 
-LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))) enc_top-groute
+LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 .PHONY: all place $(LEVEL_TARGETS) check-floorplan-bad ci-place
 
@@ -30,15 +30,16 @@ $(LEVEL_TARGETS):
 # Partition views for the top
 # ---------------------------------------------------------------------------
 
-# Abstract and timing model of each placed partition, remade when its
-# placement changes. The top's stages after synthesis read them.
+# Abstract and timing model of each routed partition, remade when its
+# final database changes. The top's stages after synthesis read them.
 .PHONY: views
 views:
 	for partition in $(PARTITIONS); do \
 	    $(MAKE) --no-print-directory -f flow/enc_top/views.mk PARTITION=$$partition THREADS=$(THREADS) views; \
 	done
 
-$(addprefix enc_top-,floorplan pdn scan place groute check constraints): views
+$(addprefix enc_top-,floorplan pdn scan place cts route final gds check constraints): views
+views: $(addsuffix -gds,$(PARTITIONS))
 
 # ---------------------------------------------------------------------------
 # Self-test of the floorplan check

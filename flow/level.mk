@@ -22,8 +22,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # The scan flops are placed by the flow, so OpenROAD may size them.
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN*
-export LEVEL BUILD_DIR SIGNOFF_MODE ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_PARAMETERS
-export SLOW_CORNER_LIBS FAST_CORNER_LIBS PICTURE
+export LEVEL BUILD_DIR VIEWS_DIR SIGNOFF_MODE ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_PARAMETERS
+export SLOW_CORNER_LIBS FAST_CORNER_LIBS PICTURE ROUTE_PICTURE
 export SCAN_EN_FREE ?= 1
 export QT_QPA_PLATFORM := offscreen
 
@@ -37,12 +37,16 @@ define openroad
 	$(call openroad_log,flow/scripts/$(1).tcl,$(1))
 endef
 
-.PHONY: synth floorplan pdn scan place check constraints check-bad constraints-bad
+.PHONY: synth floorplan pdn scan place cts route final gds check constraints check-bad constraints-bad
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 scan:      $(BUILD_DIR)/4_scan.odb
 place:     $(BUILD_DIR)/5_place.odb
+cts:       $(BUILD_DIR)/6_1_cts.odb
+route:     $(BUILD_DIR)/6_3_route.odb
+final:     $(BUILD_DIR)/6_final.odb
+gds:       $(BUILD_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Synthesis by ORFS
@@ -75,14 +79,47 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb flow/scripts/scan.tcl $(SETUP_TC
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb flow/scripts/place.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
 	$(call openroad,place)
 
-# A level with a global route script of its own (the top) routes its
-# placement for the congestion report.
-.PHONY: groute
-groute: $(BUILD_DIR)/5_groute.odb
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/scripts/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+	$(call openroad,cts)
 
-$(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/5_place.odb flow/$(LEVEL)/global_route.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
-	@mkdir -p $(BUILD_DIR)/logs
-	$(call openroad_log,flow/$(LEVEL)/global_route.tcl,global_route)
+$(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_1_cts.odb flow/scripts/groute.tcl $(wildcard flow/$(LEVEL)/groute.tcl) flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+	$(call openroad,groute)
+
+$(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_groute.odb flow/scripts/droute.tcl $(SETUP_TCL)
+	$(call openroad,droute)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_route.odb flow/scripts/final.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+	$(call openroad,final)
+
+# ---------------------------------------------------------------------------
+# GDS by KLayout
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAGS      := $(subst VT,,$(ASAP7_USE_VT))
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+GDS_ALLOW_EMPTY := fakeram.*|serdes_tx
+ifeq ($(LEVEL),enc_top)
+ADDITIONAL_GDS  := build/enc_slice/6_final.gds build/enc_term/6_final.gds
+endif
+
+# The technology's LEF paths are written relative to the DEF's folder, where
+# KLayout looks for them.
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(CELL_LEFS) $(ADDITIONAL_LEFS) --reference-dir $(abspath $(BUILD_DIR))
+
+# SRAMs and the serializer have no layout in the kit or the project, so
+# their cells stay empty (GDS_ALLOW_EMPTY).
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(ADDITIONAL_GDS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIME) klayout -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS) $(ADDITIONAL_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+	! grep -q "^\[ERROR\]" $(BUILD_DIR)/logs/gds.log
 
 # ---------------------------------------------------------------------------
 # Checks of the placed level

@@ -51,16 +51,18 @@ model = ["macros/fakeram/fakeram_256x128.v"]
 # ---------------------------------------------------------------------------
 # Hardened partitions
 # ---------------------------------------------------------------------------
-# Abstracts and timing models written by 'make views' from the placed
-# partitions, before their clock trees
+# Abstracts and timing models written by 'make views' from the routed
+# partitions, one corner in each session
 [[macro]]
 name = "enc_slice"
 lef  = "$views/enc_slice.lef"
+gds  = "build/enc_slice/6_final.gds"
 lib  = { slow = "$views/enc_slice_slow.lib", typical = "$views/enc_slice_typical.lib", fast = "$views/enc_slice_fast.lib" }
 
 [[macro]]
 name = "enc_term"
 lef  = "$views/enc_term.lef"
+gds  = "build/enc_term/6_final.gds"
 lib  = { slow = "$views/enc_term_slow.lib", typical = "$views/enc_term_typical.lib", fast = "$views/enc_term_fast.lib" }
 
 # ---------------------------------------------------------------------------

@@ -17,3 +17,44 @@ set congestion_iterations 10
 
 # Layout picture
 set picture_width         800
+
+# Clock tree and repair
+set clock_vt          L
+set cluster_size      20
+set cluster_diameter  50
+set cts_extra_args    {}
+set setup_margin      10
+set hold_margin       10
+set hold_buffer_percent 40
+set sram_tap_levels   2
+
+# Scan
+# Top chain i runs through chains 2(i mod 2) and 2(i mod 2) + 1 of slice
+# i / 2, then chain i of the termination partition for i < 4, as enc_top
+# wires them, and ends on the top's own segment.
+set scan_chains 8
+set partition_chains {}
+foreach partition {enc_slice enc_term} {
+    set channel [open $::env(VIEWS_DIR)/${partition}_scan_chains.txt]
+    set lengths {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^([0-9]+)\s+[0-9]+\s+[0-9]+\s+([0-9]+)$} $line -> chain total]} {
+            lappend lengths $total
+        }
+    }
+    close $channel
+    dict set partition_chains $partition $lengths
+}
+set scan_lengths_before {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first  [expr {2 * ($chain % 2)}]
+    set slice  [lrange [dict get $partition_chains enc_slice] $first [expr {$first + 1}]]
+    set length [tcl::mathop::+ {*}$slice]
+    if {$chain < 4} {
+        incr length [lindex [dict get $partition_chains enc_term] $chain]
+    }
+    lappend scan_lengths_before $length
+}
+
+# Global route
+set routing_adjustment 0.25

@@ -12,11 +12,11 @@ include flow/$(PARTITION)/config.mk
 
 THREADS   ?= 4
 VIEWS_DIR ?= build/views
-PLACED    := build/$(PARTITION)/5_place.odb
+ROUTED    := build/$(PARTITION)/6_final.odb
 CORNERS   := slow typical fast
 TIME      := /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
-export PARTITION VIEWS_DIR PLACED ASAP7_USE_VT ADDITIONAL_LIBS
+export PARTITION VIEWS_DIR ROUTED ASAP7_USE_VT ADDITIONAL_LIBS
 export QT_QPA_PLATFORM := offscreen
 
 define view_session
@@ -26,13 +26,18 @@ define view_session
 endef
 
 .PHONY: views
-views: $(VIEWS_DIR)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
+views: $(VIEWS_DIR)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(PARTITION)_$(corner).lib) \
+       $(VIEWS_DIR)/$(PARTITION)_scan_chains.txt
 
 # The abstract is the same at every corner.
-$(VIEWS_DIR)/$(PARTITION).lef: $(PLACED) flow/enc_top/views.tcl
+$(VIEWS_DIR)/$(PARTITION).lef: $(ROUTED) flow/enc_top/views.tcl
 	$(call view_session,abstract)
 
 # Each corner in a session of its own, since a model written with several
 # corners loaded takes the slow clock-to-output at the fast corner too.
-$(VIEWS_DIR)/$(PARTITION)_%.lib: $(PLACED) flow/enc_top/views.tcl flow/sdc/$(PARTITION).sdc
+$(VIEWS_DIR)/$(PARTITION)_%.lib: $(ROUTED) build/$(PARTITION)/6_final.spef flow/enc_top/views.tcl flow/sdc/$(PARTITION).sdc
 	$(call view_session,$*)
+
+# Chain lengths, from which the top's own segments are sized
+$(VIEWS_DIR)/$(PARTITION)_scan_chains.txt: $(ROUTED)
+	cp build/$(PARTITION)/scan_chains.txt $@

@@ -7,7 +7,7 @@ set views_dir $::env(VIEWS_DIR)
 set platform  $::env(FLOW_HOME)/platforms/asap7
 file mkdir $views_dir
 
-read_db $::env(PLACED)
+read_db $::env(ROUTED)
 
 # ---------------------------------------------------------------------------
 # Abstract
@@ -78,17 +78,17 @@ close $channel
 
 set ::env(SIGNOFF_MODE) func
 set ::env(SCAN_EN_FREE) 1
+set ::clock_tree_built 1
+read_spef [file rootname $::env(ROUTED)].spef
 read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Timing model
 # ---------------------------------------------------------------------------
 
-# The partition is placed without a clock tree, so its clock is ideal and
-# the model has no insertion delay.
-set_clock_latency -source 0 [all_clocks]
+# The clock is propagated through the partition's tree, so the model's arcs
+# carry its insertion delay.
 set model_file $views_dir/${partition}_$view.lib
 write_timing_model -library_name ${partition}_$view -cell_name $partition $model_file
 

@@ -21,6 +21,9 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_si_low]
 report_time "global placement"
 
+source flow/scripts/stitch.tcl
+report_time "scan stitching"
+
 # The scan stage ties every SI pin to one cell. Each 8 um square of the
 # placement gets its own tie cell instead, at the centre of its SI pins.
 set tie_master [[ord::get_db] findMaster $tie_cell]
@@ -114,33 +117,7 @@ foreach entry [lsort -real -index 2 [lmap {key value} $groups {list {*}$key {*}$
 }
 close $channel
 
-set cells 0
-set flops 0
-set buffers 0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    incr cells
-    if {[is_flop $master]} {
-        incr flops
-    }
-}
-set metrics [dict create \
-    cells        $cells \
-    flops        $flops \
-    cell_area    [format %.1f [cell_area]] \
-    core_area    [format %.1f [core_area]] \
-    utilization  [format %.1f [expr {100.0 * ([cell_area] + [macro_area]) / [core_area]}]] \
-    setup_wns_ss [format %.1f [sta::worst_slack -max -scene slow]] \
-    setup_tns_ss [format %.1f [sta::total_negative_slack -max -scene slow]] \
-    hold_wns_ss  [format %.1f [sta::worst_slack -min -scene slow]] \
-    hold_wns_ff  [format %.1f [sta::worst_slack -min -scene fast]]]
-dict for {key value} $metrics {
-    puts [format "%-14s %s" $key $value]
-}
-set channel [open $build_dir/5_place.metrics w]
-puts $channel $metrics
-close $channel
+stage_metrics 5_place
 
 write_stage 5_place
 

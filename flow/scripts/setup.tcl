@@ -112,7 +112,7 @@ proc cell_area {} {
     set area 0.0
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     return $area
@@ -148,6 +148,37 @@ proc scan_master {master} {
 
 proc is_flop {master} {
     return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+# Cells, area and slack of a stage, printed and written beside its database
+proc stage_metrics {stage} {
+    global build_dir
+    set cells 0
+    set flops 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr cells
+        if {[is_flop $master]} {
+            incr flops
+        }
+    }
+    set metrics [dict create \
+        cells        $cells \
+        flops        $flops \
+        cell_area    [format %.1f [cell_area]] \
+        core_area    [format %.1f [core_area]] \
+        utilization  [format %.1f [expr {100.0 * ([cell_area] + [macro_area]) / [core_area]}]] \
+        setup_wns_ss [format %.1f [sta::worst_slack -max -scene slow]] \
+        setup_tns_ss [format %.1f [sta::total_negative_slack -max -scene slow]] \
+        hold_wns_ss  [format %.1f [sta::worst_slack -min -scene slow]] \
+        hold_wns_ff  [format %.1f [sta::worst_slack -min -scene fast]]]
+    dict for {key value} $metrics {
+        puts [format "%-14s %s" $key $value]
+    }
+    set channel [open $build_dir/$stage.metrics w]
+    puts $channel $metrics
+    close $channel
 }
 
 # Elapsed time of the session, for the stage logs

@@ -1,27 +1,7 @@
 # ---------------------------------------------------------------------------
-# global_route.tcl : global route and congestion of the placed top
+# groute.tcl : window bus report on the top's global route
 # ---------------------------------------------------------------------------
-source flow/scripts/setup.tcl
 source flow/enc_top/instances.tcl
-load_stage 5_place
-read_constraints
-set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
-
-# ---------------------------------------------------------------------------
-# Global route
-# ---------------------------------------------------------------------------
-
-# The route completes with overflow, so that the congestion can be judged,
-# and its rip-up passes are bounded.
-file mkdir $build_dir/reports
-set report $build_dir/reports/5_groute
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $report.congestion.rpt -verbose
-report_time "global route"
-
-# ---------------------------------------------------------------------------
-# Window bus over the slice stack
-# ---------------------------------------------------------------------------
 
 # Nets whose M7 guides cross the middle line of each slice, against the M7
 # tracks over the slice and those that the supply straps take there.
@@ -67,23 +47,3 @@ foreach entry $crossings {
 close $channel
 puts [exec cat $report.window_bus.rpt]
 
-# ---------------------------------------------------------------------------
-# Timing on the global route
-# ---------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} > $report.setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 > $report.hold.rpt
-set metrics [dict create \
-    setup_wns_ss [format %.1f [sta::worst_slack -max -scene slow]] \
-    setup_tns_ss [format %.1f [sta::total_negative_slack -max -scene slow]] \
-    hold_wns_ss  [format %.1f [sta::worst_slack -min -scene slow]] \
-    hold_wns_ff  [format %.1f [sta::worst_slack -min -scene fast]]]
-dict for {key value} $metrics {
-    puts [format "%-14s %s" $key $value]
-}
-set channel [open $build_dir/5_groute.metrics w]
-puts $channel $metrics
-close $channel
-
-write_stage 5_groute

@@ -1,0 +1,153 @@
+# ---------------------------------------------------------------------------
+# cts.tcl : clock tree, timing repair and legalization
+# ---------------------------------------------------------------------------
+source flow/scripts/setup.tcl
+load_stage 5_place
+read_constraints
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+if {[file exists flow/$level/cts.tcl]} {
+    source flow/$level/cts.tcl
+}
+
+# ---------------------------------------------------------------------------
+# Leaf taps
+# ---------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins, and any pin that a level
+# adds to leaf_taps, are taken off the net here and hung on the register
+# tree once it is built.
+if {![info exists leaf_taps]} {
+    set leaf_taps {}
+}
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+        lappend leaf_taps [$inst findITerm clk]
+    }
+}
+set tapped {}
+foreach pin $leaf_taps {
+    set net [$pin getNet]
+    set peers {}
+    foreach iterm [$net getITerms] {
+        if {[is_flop [[$iterm getInst] getMaster]]} {
+            lappend peers [$iterm getInst]
+        }
+    }
+    if {![llength $peers]} {
+        error "no register shares the clock net of [[$pin getInst] getName]"
+    }
+    $pin disconnect
+    lappend tapped [list $pin $peers]
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set_wire_rc -clock -layer M5
+set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_vt}]
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+    {*}$cts_extra_args
+report_time "clock tree"
+
+# A port buffer hangs on the leaf net of the nearest register. An SRAM gets
+# a buffer of its own beside a branch buffer sram_tap_levels above that
+# leaf, which drives the wire to the SRAM. The SRAM is then clocked a little
+# ahead of the registers, which spares hold buffers at its inputs, and the
+# leaf and branch nets carry no long wire.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+set tap_buffer [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set tap_count  0
+foreach entry $tapped {
+    lassign $entry pin peers
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    foreach peer $peers {
+        lassign [$peer getLocation] peer_x peer_y
+        set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $peer
+            set best $distance
+        }
+    }
+    set net  [[$nearest findITerm CLK] getNet]
+    set inst [$pin getInst]
+    if {![[$inst getMaster] isBlock]} {
+        $pin connect $net
+        puts "[$inst getName] clocked from [$net getName]"
+        continue
+    }
+    for {set level 0} {$level < $sram_tap_levels} {incr level} {
+        set branch [net_driver $net]
+        if {![string match BUF* [[$branch getMaster] getName]]} break
+        set net [[$branch findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create [block] $tap_buffer clkbuf_tap_$tap_count]
+    set tap    [odb::dbNet_create [block] clknet_tap_$tap_count]
+    $tap setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tap
+    $pin connect $tap
+    $buffer setLocation {*}[$branch getLocation]
+    $buffer setPlacementStatus PLACED
+    incr tap_count
+    puts "[$inst getName] clocked from [$net getName] through [$buffer getName] beside [$branch getName]"
+}
+
+# A clock that only guided the tree builder goes before timing.
+if {[info exists tree_only_clock]} {
+    delete_clock [get_clocks $tree_only_clock]
+}
+
+repair_clock_nets
+detailed_placement
+report_time "clock nets"
+write_stage 6_0_tree
+
+# ---------------------------------------------------------------------------
+# Timing repair on the tree
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, so the SDC is read
+# again once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+report_time "setup repair"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_time "hold repair"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+report_time "legalization"
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+set report $build_dir/reports/6_1_cts
+report_clock_skew -setup > $report.skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} > $report.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+stage_metrics 6_1_cts
+
+write_stage 6_1_cts

@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------------------
+# droute.tcl : detailed route and antenna repair
+# ---------------------------------------------------------------------------
+source flow/scripts/setup.tcl
+load_stage 6_2_groute
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+file mkdir $build_dir/reports
+set report $build_dir/reports/6_3_route
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+set route_args [list -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+report_time "detailed route"
+
+# Each round of diodes needs another detailed route.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+    report_time "antenna round $round"
+}
+check_antennas -report_file $report.antennas.rpt
+
+write_stage 6_3_route
