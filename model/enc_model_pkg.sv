@@ -73,10 +73,9 @@ package enc_model_pkg;
     // Window contents by chain, position and word
     word_t      info [16][64][4];
 
-    // Slot accumulation and completed parity by slot index mod 8
+    // Slot accumulation and parity of the last eight slots
     circ_t      acc [4];
     circ_t      parity [8][4];
-    circ_t      sum [8][4];
 
     // Termination engine
     bit         term_en_last;
@@ -243,7 +242,6 @@ package enc_model_pkg;
       // Position complete
       if (k == 3) begin
         for (int j = 0; j < 4; j++) begin
-          sum[slot][j]    = acc[j];
           parity[slot][j] = dense(acc[j]);
         end
         if (p == 60) begin

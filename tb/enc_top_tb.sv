@@ -240,6 +240,7 @@ module enc_top_tb;
   // ==========================================================================
   bit       pll_locked = 1'b0;
   int       pll_count  = 0;
+  longint   lock_edge  = -1;
   logic [8:0] ctrl_reg = '0;
 
   function automatic void track_pins();
@@ -251,6 +252,8 @@ module enc_top_tb;
       pll_locked = 1'b1;
     else
       pll_count++;
+    if (!was_locked && pll_locked)
+      lock_edge = in_cyc;
     if (was_locked && !pll_locked)
       irq_event(IRQ_LOCK_LOST, aresetn && areset_released_edges >= 4);
     if (serdes_tb_pkg::fault_request)
@@ -505,6 +508,70 @@ module enc_top_tb;
       last_aclk_ns = $realtime;
     end
   end
+
+  // word_clk edge number of the last aclk_out rising edge
+  longint   aclk_edge_number = 0;
+
+  initial begin
+    forever begin
+      @(posedge aclk_out);
+      #(period_ns * 0.1);
+      aclk_edge_number = longint'(serdes_tb_pkg::word_edges);
+    end
+  end
+
+  // The divider restarts from its cleared value at the start of a joint reset
+  // and when the PLL locks with both resets asserted, so the aclk_out edges
+  // then keep one parity against the word_clk edge that first samples the
+  // event, whatever their parity before it. The parity includes synchronizer
+  // latency, so each run takes it from its first event and holds the others
+  // to it.
+  longint   joint_start_edge   = -1;
+  int       joint_phase_before = 0;
+  int       joint_phase        = -1;
+  bit       joint_phase_tried [2] = '{default: 1'b0};
+  int       lock_phase         = -1;
+
+  function automatic int edge_parity(longint first, longint second);
+    return ((first - second) % 2 != 0) ? 1 : 0;
+  endfunction
+
+  // Called between edges, in the cycle in which both resets fall
+  function automatic void joint_reset_applied();
+    joint_start_edge   = longint'(serdes_tb_pkg::word_edges) + 1;
+    joint_phase_before = edge_parity(aclk_edge_number, joint_start_edge);
+  endfunction
+
+  // Called once several aclk_out edges have followed the joint reset
+  function automatic void joint_phase_check();
+    int after;
+    after = edge_parity(aclk_edge_number, joint_start_edge);
+    $display("joint reset at edge %0d: aclk_out phase %0d before it, %0d after it",
+             joint_start_edge, joint_phase_before, after);
+    joint_phase_tried[joint_phase_before] = 1'b1;
+    if (joint_phase < 0)
+      joint_phase = after;
+    else if (after != joint_phase)
+      fail($sformatf("aclk_out phase %0d after a joint reset at edge %0d (phase %0d before it), expected %0d",
+                     after, joint_start_edge, joint_phase_before, joint_phase));
+  endfunction
+
+  function automatic void joint_phase_coverage();
+    if (!joint_phase_tried[0] || !joint_phase_tried[1])
+      fail("bench: joint resets did not start at both aclk_out phases");
+  endfunction
+
+  // Called once several aclk_out edges have followed a PLL lock with both resets asserted
+  function automatic void lock_phase_check();
+    int after;
+    after = edge_parity(aclk_edge_number, lock_edge);
+    $display("PLL lock at edge %0d: aclk_out phase %0d after it", lock_edge, after);
+    if (lock_phase < 0)
+      lock_phase = after;
+    else if (after != lock_phase)
+      fail($sformatf("aclk_out phase %0d after the PLL locked at edge %0d in a joint reset, expected %0d",
+                     after, lock_edge, lock_phase));
+  endfunction
 
   // ==========================================================================
   // AXI monitor and register model
@@ -889,22 +956,20 @@ module enc_top_tb;
 
   task automatic axi_issue_write(input logic [11:0] addr, input logic [31:0] data,
                                  input logic [3:0] strb, output int serial);
-    int count_before;
     aclk_align();
-    count_before      = aw_count;
+    serial      = aw_count;
     axi_awaddr  = addr;
     axi_wdata   = data;
     axi_wstrb   = strb;
     axi_awvalid = 1'b1;
     axi_wvalid  = 1'b1;
-    for (int i = 0; aw_count == count_before; i++) begin
+    for (int i = 0; aw_count == serial; i++) begin
       if (i == 400)
         abort($sformatf("write to %h not accepted", addr));
       aclk_drive_point();
     end
     axi_awvalid = 1'b0;
     axi_wvalid  = 1'b0;
-    serial      = count_before;
   endtask
 
   task automatic wait_write_response(input int serial, output logic [1:0] resp);
@@ -929,18 +994,16 @@ module enc_top_tb;
   endtask
 
   task automatic axi_issue_read(input logic [11:0] addr, output int serial);
-    int count_before;
     aclk_align();
-    count_before      = ar_count;
+    serial      = ar_count;
     axi_araddr  = addr;
     axi_arvalid = 1'b1;
-    for (int i = 0; ar_count == count_before; i++) begin
+    for (int i = 0; ar_count == serial; i++) begin
       if (i == 400)
         abort($sformatf("read of %h not accepted", addr));
       aclk_drive_point();
     end
     axi_arvalid = 1'b0;
-    serial      = count_before;
   endtask
 
   task automatic wait_read_response(input int serial, output logic [31:0] data, output logic [1:0] resp);
@@ -1032,6 +1095,7 @@ module enc_top_tb;
     if (aclk_edges == edges)
       fail("aclk_out did not start after the PLL locked");
     repeat (ARESET_EDGES + 2) @(posedge aclk_out);
+    lock_phase_check();
     wait_cycles(RESET_CYCLES);
     aclk_drive_point();
     rst_n      = 1'b1;
@@ -1089,6 +1153,22 @@ module enc_top_tb;
     core_reset_settle(by_pll);
   endtask
 
+  // Both resets together, each at its minimum length
+  task automatic joint_reset_pulse();
+    joint_window      = 1'b1;
+    long_aclk_periods = 0;
+    core_reset_assert(1'b0);
+    aresetn = 1'b0;
+    joint_reset_applied();
+    repeat (ARESET_EDGES) @(posedge aclk_out);
+    joint_phase_check();
+    wait_until_cycle(onset_first + RESET_CYCLES);
+    rst_n   = 1'b1;
+    aresetn = 1'b1;
+    core_reset_settle(1'b0);
+    joint_window = 1'b0;
+  endtask
+
   task automatic start_traffic();
     traffic      = 1'b1;
     sof_block    = 1'b0;
@@ -1105,16 +1185,16 @@ module enc_top_tb;
     return 64 * ((63 + 4 * c) % 64) + 4 * c + 3;
   endfunction
 
-  function automatic bit near_boundary(int count_before, int after);
+  function automatic bit near_boundary(int lead, int after);
     int n;
     int d;
     n = model.n;
     for (int c = 0; c < 16; c++) begin
       d = (capture_n(c) - n + 4096) % 4096;
-      if (d <= after || d >= 4096 - count_before - 10)
+      if (d <= after || d >= 4096 - lead - 10)
         return 1'b1;
       d = (insert_n(c) - n + 4096) % 4096;
-      if (d <= after || d >= 4096 - count_before)
+      if (d <= after || d >= 4096 - lead)
         return 1'b1;
     end
     return 1'b0;
@@ -1267,7 +1347,6 @@ module enc_top_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     logic [1:0]  resp;
-    int          serial;
     int          since [16];
     power_up();
     load_matrix_pattern();
@@ -1339,7 +1418,6 @@ module enc_top_tb;
   endtask
 
   task automatic test_axi_reset();
-    logic [31:0] data;
     int          serial;
     int          since [16];
     power_up();
@@ -1449,13 +1527,16 @@ module enc_top_tb;
     start_traffic();
     wait_cycles(int'($urandom_range(3000, 200)));
 
-    // Both resets together at a random time and phase
-    phase = period_ns * $urandom_range(999) / 1000.0;
+    // Both resets together at a random time and phase. The phase stays clear
+    // of the next edge, so that the edge that samples the reset is known.
+    phase = period_ns * $urandom_range(600) / 1000.0;
     #(phase);
+    $display("joint reset at cycle %0d plus %0.3f ns", in_cyc, phase);
     joint_window = 1'b1;
     long_aclk_periods = 0;
     rst_n   = 1'b0;
     aresetn = 1'b0;
+    joint_reset_applied();
     sof_block     = 1'b1;
     onset_first   = in_cyc;
     onset_last    = in_cyc + ONSET_MAX + 1;
@@ -1464,6 +1545,7 @@ module enc_top_tb;
     onset_had_valid = 1'b0;
     start = in_cyc;
     repeat (ARESET_EDGES) @(posedge aclk_out);
+    joint_phase_check();
     wait_until_cycle(start + RESET_CYCLES + 1);
     #(period_ns * $urandom_range(999) / 1000.0);
     rst_n   = 1'b1;
@@ -1474,13 +1556,28 @@ module enc_top_tb;
     expect_reset_values();
     expect_read(STATUS_ADDR, 32'h02, OKAY);
 
+    // Minimum-length joint resets in traffic, starting at each aclk_out phase
+    for (int start_phase = 0; start_phase < 2; start_phase++) begin
+      set_ctrl(32'h0F1);
+      start_traffic();
+      wait_cycles(int'($urandom_range(400, 100)));
+      while (edge_parity(aclk_edge_number, longint'(serdes_tb_pkg::word_edges) + 1) != start_phase)
+        wait_cycles(1);
+      joint_reset_pulse();
+      expect_read(ID_ADDR, ID_VALUE, OKAY);
+      expect_reset_values();
+    end
+    joint_phase_coverage();
+
     // Both resets with the PLL unlocked: aclk_out stops until the PLL locks again
     aclk_drive_point();
     joint_window      = 1'b1;
     long_aclk_periods = 0;
     core_reset_assert(1'b0);
     aresetn = 1'b0;
+    joint_reset_applied();
     repeat (ARESET_EDGES) @(posedge aclk_out);
+    joint_phase_check();
     aclk_watch = 1'b0;
     serdes_tb_pkg::unlock_request = 1'b1;
     wait_cycles(8);
@@ -1488,12 +1585,18 @@ module enc_top_tb;
     wait_cycles(24);
     if (aclk_edges != edges)
       fail("aclk_out ran with both resets asserted and the PLL unlocked");
+
+    // The PLL locks lock_delay edges after the release, at the other edge
+    // parity from its lock at power-up
+    while (edge_parity(longint'(serdes_tb_pkg::word_edges) + 1 + serdes_tb_pkg::lock_delay, lock_edge) == 0)
+      wait_cycles(1);
     serdes_tb_pkg::unlock_request = 1'b0;
     wait_cycles(int'(serdes_tb_pkg::lock_delay) + 8);
     if (aclk_edges == edges)
       fail("aclk_out did not restart after the PLL locked");
     aclk_rearm = 1'b1;
     repeat (ARESET_EDGES) @(posedge aclk_out);
+    lock_phase_check();
     aclk_drive_point();
     rst_n   = 1'b1;
     aresetn = 1'b1;
@@ -1518,12 +1621,9 @@ module enc_top_tb;
   typedef enum int { RST_CORE, RST_PLL, RST_AXI, RST_JOINT } reset_t;
 
   int          sweep_resp;
-  logic [31:0] sweep_data;
 
   task automatic sweep_access(input access_t access);
     int          serial;
-    logic [1:0]  resp;
-    logic [31:0] data;
     if (access == ACC_MAT_WRITE) begin
       axi_issue_write(MAT_CMD_ADDR, 32'h1, 4'hF, serial);
       for (int i = 0; !b_resp_of.exists(serial) && i < 60; i++)
@@ -1534,7 +1634,6 @@ module enc_top_tb;
       for (int i = 0; !r_resp_of.exists(serial) && i < 60; i++)
         aclk_drive_point();
       sweep_resp = r_resp_of.exists(serial) ? int'(r_resp_of[serial]) : -1;
-      sweep_data = r_data_of.exists(serial) ? r_data_of[serial] : 32'hX;
     end
   endtask
 
@@ -1548,18 +1647,7 @@ module enc_top_tb;
         #(period_ns * 0.25);
         aresetn = 1'b1;
       end
-      default: begin
-        joint_window = 1'b1;
-        long_aclk_periods = 0;
-        core_reset_assert(1'b0);
-        aresetn = 1'b0;
-        repeat (ARESET_EDGES) @(posedge aclk_out);
-        wait_until_cycle(onset_first + RESET_CYCLES);
-        rst_n   = 1'b1;
-        aresetn = 1'b1;
-        core_reset_settle(1'b0);
-        joint_window = 1'b0;
-      end
+      default:  joint_reset_pulse();
     endcase
   endtask
 
@@ -1681,6 +1769,7 @@ module enc_top_tb;
     sweep(ACC_MAT_WRITE, RST_AXI);
     sweep(ACC_COUNTER_READ, RST_AXI);
     sweep(ACC_MAT_WRITE, RST_JOINT);
+    joint_phase_coverage();
     read_all_registers();
   endtask
 
@@ -1752,6 +1841,28 @@ module enc_top_tb;
     expect_read(SOF_ERR_ADDR, 32'h1, OKAY);
     expect_read(TERM_ERR_ADDR, 32'h0, OKAY);
 
+    // Resynchronization at each word index of the old schedule
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(int'($urandom_range(200, 100)));
+      while (model.n % 4 != k || model.n == 0)
+        wait_cycles(1);
+      sync_request = 1'b1;
+      wait_cycles(300);
+    end
+    expect_read(SOF_ERR_ADDR, 32'h5, OKAY);
+
+    // fr_sof one cycle early and one cycle late
+    wait_cycles(300);
+    while (model.n != 4095)
+      wait_cycles(1);
+    sync_request = 1'b1;
+    wait_cycles(300);
+    while (model.n != 1)
+      wait_cycles(1);
+    sync_request = 1'b1;
+    wait_cycles(300);
+    expect_read(SOF_ERR_ADDR, 32'h7, OKAY);
+
     // fr_sof in every cycle with no word: SOF_ERR_COUNT and UNDERRUN_COUNT saturate
     sof_storm = 1'b1;
     wait_cycles(65536 + 100);
@@ -1776,7 +1887,9 @@ module enc_top_tb;
                                   12'h100, 12'h800, 12'hFFC};
     power_up();
 
-    // Load and read back with AUTO_INC, across the address wrap
+    // Load and read back with AUTO_INC, across the address wrap, with the
+    // master taking responses in random cycles
+    random_ready = 1'b1;
     for (int m = 0; m < 6; m++) begin
       entries.delete();
       start = (m == 0) ? 252 : $urandom_range(255);
@@ -1791,6 +1904,24 @@ module enc_top_tb;
           read_reg(MAT_DATA_ADDR + 12'(4 * i), data);
       end
     end
+    random_ready = 1'b0;
+
+    // Write responses held while axi_bready is low
+    hold_bready = 1'b1;
+    axi_issue_write(MAT_DATA_ADDR + 8, 32'h5A5A_0F0F, 4'hF, serial_w);
+    repeat (6) aclk_drive_point();
+    if (!axi_bvalid || axi_bresp != OKAY)
+      fail("OKAY write response not held while axi_bready is low");
+    hold_bready = 1'b0;
+    wait_write_response(serial_w, resp);
+    hold_bready = 1'b1;
+    axi_issue_write(MAT_CMD_ADDR, 32'h3, 4'hF, serial_w);
+    repeat (6) aclk_drive_point();
+    if (!axi_bvalid || axi_bresp != SLVERR)
+      fail("SLVERR write response not held while axi_bready is low");
+    hold_bready = 1'b0;
+    wait_write_response(serial_w, resp);
+    expect_read(MAT_DATA_ADDR + 8, 32'h5A5A_0F0F, OKAY);
 
     // Without AUTO_INC the address stays
     write_reg(MAT_ADDR_ADDR, 32'h0000_0507);
@@ -1917,12 +2048,13 @@ module enc_top_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
       "workload":      limit_cycles = 60000;
       "reset_sweep":   limit_cycles = 80000;
-      "framer_errors": limit_cycles = 100000;
+      "framer_errors": limit_cycles = 110000;
       default:         limit_cycles = 40000;
     endcase
     fork
