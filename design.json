@@ -1,6 +1,7 @@
 {
   "top": "enc_top",
   "files": [
+    "rtl/slice_region.v",
     "rtl/slice_sparse.v",
     "rtl/slice_dense.v",
     "rtl/enc_slice.v",

@@ -25,6 +25,7 @@
   "bench": {
     "top": "enc_top_tb",
     "files": [
+      "rtl/slice_region.v",
       "rtl/slice_sparse.v",
       "rtl/slice_dense.v",
       "rtl/enc_slice.v",

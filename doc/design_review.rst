@@ -120,3 +120,15 @@ The table below lists the findings.
        is not locked, then runs. The minimum ``aresetn`` length counts ``aclk_out`` edges.
      - ``joint_reset`` (``aclk_out`` edges and reset values while ``aresetn`` is low) and the
        four-state run.
+   * - DR-12
+     - In the 234 x 27 um slice strip the horizontal layers are 1.3 to 2 times short of tracks at
+       global route. Each product bit is one of four rotations of its circulant, and with the bus
+       pins in bit order every product bit and every sum tree crosses much of the strip. A strip of
+       5:1 still overflowed, and a shorter slice would leave the top too few M7 tracks for the
+       window bus over the stack.
+     - high
+     - Each of eight regions of the strip (16 bit indices) sums the selected product bits whose
+       source bit enters there, in a module of its own, and only the eight shares of each sum bit
+       cross the strip. The strip and its pin order stay as planned.
+     - Slice global route without overflow, the bench on the new RTL, and the slice's detailed
+       route.

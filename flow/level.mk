@@ -37,7 +37,7 @@ define openroad
 	$(call openroad_log,flow/scripts/$(1).tcl,$(1))
 endef
 
-.PHONY: synth floorplan pdn scan place cts route final gds check constraints check-bad constraints-bad
+.PHONY: synth floorplan pdn scan place cts route eco final gds check constraints check-bad constraints-bad
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
@@ -45,6 +45,7 @@ scan:      $(BUILD_DIR)/4_scan.odb
 place:     $(BUILD_DIR)/5_place.odb
 cts:       $(BUILD_DIR)/6_1_cts.odb
 route:     $(BUILD_DIR)/6_3_route.odb
+eco:       $(BUILD_DIR)/6_4_eco.odb
 final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
@@ -88,7 +89,10 @@ $(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_1_cts.odb flow/scripts/groute.tcl $(
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_groute.odb flow/scripts/droute.tcl $(SETUP_TCL)
 	$(call openroad,droute)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_route.odb flow/scripts/final.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/droute.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+	$(call openroad,eco)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_eco.odb flow/scripts/final.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
 	$(call openroad,final)
 
 # ---------------------------------------------------------------------------

@@ -12,16 +12,6 @@ module slice_sparse (
     output reg           position_complete
 );
 
-`include "enc_code.vh"
-
-    function [127:0] rotate;
-        input [127:0] value;
-        input [6:0]   places;
-        begin
-            rotate = (value << places) | (value >> (128 - places));
-        end
-    endfunction
-
     // ---------------------------------------------------------------------------
     // Input register
     // ---------------------------------------------------------------------------
@@ -46,9 +36,9 @@ module slice_sparse (
     // Select copies
     // ---------------------------------------------------------------------------
 
-    // The word index selects the rotation of all 2,048 input bits. Each group of four
-    // accumulator bits has its own copy, so that a copy drives only the logic beside
-    // its group of bus pins. keep on the always block stops synthesis from merging the
+    // The word index selects the shift of all 2,048 input bits. Each group of four
+    // bit indices has its own copy, so that a copy drives only the logic beside its
+    // group of bus pins. keep on the always block stops synthesis from merging the
     // equal registers.
     reg          accumulator_empty;
     wire [63:0]  group_index;
@@ -69,46 +59,47 @@ module slice_sparse (
     endgenerate
 
     // ---------------------------------------------------------------------------
-    // Circulant products
+    // Word sum
     // ---------------------------------------------------------------------------
 
-    // Term t = 4l + i is input circulant i of lag l, in bits 128t+127:128t.
-    wire [2047:0] products;
+    // The bus pins follow the bit index along the strip, so each region of 16 bits
+    // sums the selected product bits whose source enters there, and only the eight
+    // shares of each sum bit cross the strip. A sum of rotated circulants would
+    // send every product bit across it and overflow the horizontal tracks.
+    wire [1023:0] region_sums;
 
+    genvar region;
     genvar term;
-    genvar bit_index;
     generate
-        for (term = 0; term < 16; term = term + 1) begin : product
-            wire [127:0] circulant = word_data[128*term +: 128];
-            wire [127:0] rotated0  = rotate(circulant, SPARSE_SHIFT[7*(term + 0)  +: 7]);
-            wire [127:0] rotated1  = rotate(circulant, SPARSE_SHIFT[7*(term + 16) +: 7]);
-            wire [127:0] rotated2  = rotate(circulant, SPARSE_SHIFT[7*(term + 32) +: 7]);
-            wire [127:0] rotated3  = rotate(circulant, SPARSE_SHIFT[7*(term + 48) +: 7]);
+        for (region = 0; region < 8; region = region + 1) begin : strip_region
+            wire [255:0] region_data;
 
-            for (bit_index = 0; bit_index < 128; bit_index = bit_index + 1) begin : select
-                wire [1:0] index = group_index[2*(bit_index/4) +: 2];
-
-                assign products[128*term + bit_index] = index[1] ? (index[0] ? rotated3[bit_index] : rotated2[bit_index])
-                                                                 : (index[0] ? rotated1[bit_index] : rotated0[bit_index]);
+            for (term = 0; term < 16; term = term + 1) begin : gather
+                assign region_data[16*term +: 16] = word_data[128*term + 16*region +: 16];
             end
+
+            slice_region #(
+                .REGION (region)
+            ) u_region (
+                .region_data  (region_data),
+                .region_index (group_index[8*region +: 8]),
+                .partial_sum  (region_sums[128*region +: 128])
+            );
         end
     endgenerate
 
-    // ---------------------------------------------------------------------------
-    // Sum of the sixteen products
-    // ---------------------------------------------------------------------------
-
     wire [127:0] word_sum;
 
+    genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 128; bit_index = bit_index + 1) begin : column
-            wire [15:0] terms;
+            wire [7:0] shares;
 
-            for (term = 0; term < 16; term = term + 1) begin : gather
-                assign terms[term] = products[128*term + bit_index];
+            for (region = 0; region < 8; region = region + 1) begin : gather
+                assign shares[region] = region_sums[128*region + bit_index];
             end
 
-            assign word_sum[bit_index] = ^terms;
+            assign word_sum[bit_index] = ^shares;
         end
     endgenerate
 

@@ -62,3 +62,12 @@ model = ["macros/fakeram/fakeram7_64x256.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["macros/fakeram/fakeram_256x128.v"]
+
+# ---------------------------------------------------------------------------
+# Scan inserted by the flow
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"

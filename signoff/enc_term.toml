@@ -79,3 +79,12 @@ model = ["macros/serdes_tx/serdes_tx.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["macros/fakeram/fakeram7_64x256.v"]
+
+# ---------------------------------------------------------------------------
+# Scan inserted by the flow
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"

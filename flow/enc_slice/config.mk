@@ -6,7 +6,8 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 # Design
 export DESIGN_NAME          = enc_slice
 export PLATFORM             = asap7
-export VERILOG_FILES        = $(PROJECT_DIR)/rtl/slice_sparse.v \
+export VERILOG_FILES        = $(PROJECT_DIR)/rtl/slice_region.v \
+                              $(PROJECT_DIR)/rtl/slice_sparse.v \
                               $(PROJECT_DIR)/rtl/slice_dense.v \
                               $(PROJECT_DIR)/rtl/enc_slice.v
 export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/tables

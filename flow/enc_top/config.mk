@@ -13,7 +13,8 @@ export SDC_FILE             = $(PROJECT_DIR)/flow/sdc/enc_top.sdc
 
 # The partitions' RTL is read so that the hierarchy resolves, then replaced
 # by black boxes: enc_slice and enc_term enter the top as hardened blocks.
-export VERILOG_FILES        = $(PROJECT_DIR)/rtl/slice_sparse.v \
+export VERILOG_FILES        = $(PROJECT_DIR)/rtl/slice_region.v \
+                              $(PROJECT_DIR)/rtl/slice_sparse.v \
                               $(PROJECT_DIR)/rtl/slice_dense.v \
                               $(PROJECT_DIR)/rtl/enc_slice.v \
                               $(PROJECT_DIR)/macros/fakeram/fakeram_256x128.v \

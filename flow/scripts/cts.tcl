@@ -122,9 +122,9 @@ write_stage 6_0_tree
 # The port budgets count from the mean clock arrival, so the SDC is read
 # again once the tree exists.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_time "setup repair"

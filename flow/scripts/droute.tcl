@@ -25,5 +25,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     report_time "antenna round $round"
 }
 check_antennas -report_file $report.antennas.rpt
-
 write_stage 6_3_route
+
+# Extraction drops the router's patches from the database, so it follows
+# the write, and the ECO reads its SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_3_route.spef

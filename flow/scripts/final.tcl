@@ -2,10 +2,7 @@
 # final.tcl : fill, extraction, final reports and outputs
 # ---------------------------------------------------------------------------
 source flow/scripts/setup.tcl
-load_stage 6_3_route
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_stage 6_4_eco
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -20,6 +17,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Extraction drops the router's patches, so the outputs are written first.
+write_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
@@ -33,6 +35,12 @@ foreach corner {slow fast} {
 }
 report_time "extraction"
 
+# The SDC is read after extraction, since its port budgets count from the
+# clock arrival that the extracted tree gives.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
@@ -45,10 +53,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.e
 report_clock_skew -setup > $report.skew.rpt
 report_parasitic_annotation -report_unannotated > $report.annotation.rpt
 stage_metrics 6_final
-
-write_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
 
 # ---------------------------------------------------------------------------
 # Picture

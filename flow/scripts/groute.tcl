@@ -26,7 +26,9 @@ if {[file exists flow/$level/groute.tcl]} {
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 
+# The port budgets are read again on the routed clock tree.
 estimate_parasitics -global_routing
+read_constraints
 repair_design
 global_route -start_incremental
 detailed_placement

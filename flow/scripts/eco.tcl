@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed level, with a partial reroute
+# ---------------------------------------------------------------------------
+source flow/scripts/setup.tcl
+load_stage 6_3_route
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+file mkdir $build_dir/reports
+set report $build_dir/reports/6_4_eco
+
+# Margins of the repair on extracted wires
+set eco_setup_margin 5
+set eco_hold_margin  5
+
+# ---------------------------------------------------------------------------
+# Timing on the routed wires
+# ---------------------------------------------------------------------------
+
+# The SDC is read after the parasitics, since its port budgets count from
+# the clock arrival that the extracted tree gives.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_3_route.spef
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+puts [format "before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+          [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Every instance as it was, so that the nets of the new, resized and moved
+# cells can be found afterwards.
+set before {}
+foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets_before [$iterm getName] [$net getName]
+        }
+    }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+report_time "repair"
+
+# Only new and resized cells may move in legalization.
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins are new, resized, moved or reconnected lose their wires and
+# are routed again.
+set touched {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $now}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$changed || ![dict exists $nets_before [$iterm getName]]
+            || [dict get $nets_before [$iterm getName]] ne [$net getName]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets_before {
+    set net [[block] findNet $net]
+    if {$net ne "NULL"} {
+        set iterm [[block] findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "[dict size $touched] nets rerouted"
+global_route -end_incremental
+report_time "incremental global route"
+
+# ---------------------------------------------------------------------------
+# Reroute
+# ---------------------------------------------------------------------------
+
+set route_args [list -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $report.antennas.rpt
+report_time "detailed route"
+
+write_stage 6_4_eco
+
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_4_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_4_eco.spef
+}
+puts [format "after: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+          [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]

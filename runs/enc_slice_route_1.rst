@@ -1,0 +1,73 @@
+=========================================
+enc_slice: global route of the 8.7:1 strip
+=========================================
+
+Slice 6 was placed on the planned strip of 234.3 x 27.0 um (core) at 53% utilization, with the scan
+chains stitched after global placement, and its clock tree was built (``make enc_slice-cts``): 21,745
+cells, setup +20.4 ps at SS and hold +8.5 ps at FF on placement parasitics, 44 ps of skew over
+176 to 220 ps of insertion. Its global route did not converge. After 30 rip-up passes the router
+dropped the non-default rule of the clock root and started over, and the run was stopped after 19
+minutes.
+
+Diagnosis
+=========
+
+Two bounded global routes of the same database (five rip-up passes, congestion allowed) gave the
+overflow by layer at the stock layer adjustment of 0.25 and at 0.10::
+
+    adjustment 0.25
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              157359        200539          127.44%            22 /  0 / 74824
+    M3              212980        117839           55.33%             2 /  0 / 149
+    M4              169322        162344           95.88%            15 /  0 / 35268
+    M5              157136         24829           15.80%             1 /  0 / 46
+    M6              103320         78362           75.84%             6 /  0 / 6535
+    Total           800117        583913           72.98%            46 /  0 / 116822
+
+    adjustment 0.10
+    M2              184763        195126          105.61%            19 /  0 / 56195
+    M4              191032        159479           83.48%            16 /  0 / 23222
+    M6              134480         89069           66.23%             5 /  0 / 5883
+    Total           937707        583646           62.24%            43 /  0 / 85485
+
+The overflow is horizontal on every layer, while the vertical layers M3 and M5 are half used or less.
+The congested gcells hold 1.3 to 2 times their capacity, along the whole strip, and nearly every net
+in them belongs to ``u_sparse``. Each of the 16 input circulants is rotated by four shifts, and a
+rotation moves every bit lengthwise by up to the whole circulant, which the bit-ordered bus spreads
+over the full length of the strip. The horizontal demand therefore grows with the square of the
+strip's length while the horizontal tracks grow with its length times its height: the ratio follows
+the aspect ratio. A lower adjustment cannot make up a factor of 1.3 to 2.
+
+Trials
+======
+
+Two changes of the floorplan alone were judged at global route on the same RTL, with the same
+bounded route (adjustment 0.25, five rip-up passes):
+
+========================== ========== ========== ========== ========== ================
+Slice floorplan            M2 usage   M4 usage   M6 usage   Overflow   Wirelength (um)
+========================== ========== ========== ========== ========== ================
+234 x 27, bit-ordered pins 127.4%     95.9%      75.8%      116,822    394,909
+177 x 35 (5:1), same pins  96.5%      80.7%      62.4%      51,093     n/r
+234 x 27, lag quarters     111.4%     89.2%      72.6%      77,840     373,540
+========================== ========== ========== ========== ========== ================
+
+In the lag-quarter trial each lag word took a quarter of the strip, with bits 0 to 63 on the south
+edge and 127 to 64 on the north, so that a rotation stays inside its quarter. The horizontal span of
+the placed nets showed why it gained so little: the input registers' nets, which carry the rotations,
+spanned 33,281 um in all, while the nets inside ``u_sparse`` spanned 133,736 um. Each bit of the word
+sum is the XOR of sixteen 4:1 multiplexers whose inputs lie at four places along the strip, so the
+multiplexers and the sum trees cross it whatever the pin order. The 5:1 strip was also ruled out at
+the top: 177 um of slice width gives 2,766 M7 tracks over the stack, against the 2,048 bus nets,
+about 290 other nets and 480 strap tracks that crossed it in top 5.
+
+Fix
+===
+
+The product multiplexers are replaced by AND terms. Only one of a term's four shifts is selected in
+a cycle, so the word sum is the XOR of every selected source bit, and the terms can be grouped by
+where their source bit enters the strip. Each of eight regions (bit indices 16q to 16q + 15 of all
+sixteen circulants) sums its own terms in a module of its own (``slice_region``), so that synthesis
+keeps the grouping, and only the eight shares of each of the 128 sum bits cross the strip. The strip,
+its outline ratio and its pin order stay as planned. The bench passed on the new RTL (12 of 12
+items, 680.1 Gb/s, latency 10 cycles, ``signoff run --only bench``).
