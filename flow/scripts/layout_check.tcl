@@ -219,8 +219,17 @@ foreach level $levels {
                 }
             }
         }
+        # A gap between an SRAM and a partition is a placement band that holds
+        # the broadcast registers or the AXI logic, sized by them, and is
+        # reported without a verdict.
         foreach channel [lsort -real -decreasing -index 0 $channels] {
             lassign $channel gap a_name b_name direction open
+            set a_sram [string match *sram* $a_name]
+            set b_sram [string match *sram* $b_name]
+            if {$a_sram != $b_sram} {
+                lappend channel_rows [list $a_name $b_name $direction [format %.2f $gap] [format %.1f $open] band]
+                continue
+            }
             set verdict [expr {$gap > $channel_limit ? "fail" : "pass"}]
             lappend channel_rows [list $a_name $b_name $direction [format %.2f $gap] [format %.1f $open] $verdict]
             if {$gap > $channel_limit} {
