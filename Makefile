@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 
 PARTITIONS := enc_slice enc_term
 LEVELS     := $(PARTITIONS) enc_top
-STAGES     := synth floorplan pdn scan place cts route final gds check constraints
+STAGES     := synth floorplan pdn scan place cts groute route eco final gds check constraints
 THREADS    ?= 4
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -31,15 +31,55 @@ $(LEVEL_TARGETS):
 # ---------------------------------------------------------------------------
 
 # Abstract and timing model of each routed partition, remade when its
-# final database changes. The top's stages after synthesis read them.
-.PHONY: views
+# final database changes, and early ones from its global route. The top's
+# floorplan and placement read the early views, its later stages the final.
+.PHONY: views views-early
 views:
 	for partition in $(PARTITIONS); do \
 	    $(MAKE) --no-print-directory -f flow/enc_top/views.mk PARTITION=$$partition THREADS=$(THREADS) views; \
 	done
 
-$(addprefix enc_top-,floorplan pdn scan place cts route final gds check constraints): views
+views-early:
+	for partition in $(PARTITIONS); do \
+	    $(MAKE) --no-print-directory -f flow/enc_top/views.mk PARTITION=$$partition THREADS=$(THREADS) EARLY=1 views; \
+	done
+
+$(addprefix enc_top-,floorplan pdn scan place): views-early
+$(addprefix enc_top-,cts groute route eco final gds check constraints): views
+views-early: $(addsuffix -groute,$(PARTITIONS))
 views: $(addsuffix -gds,$(PARTITIONS))
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+
+# Every level to GDS, the sign-off command on each, then the project's own
+# checks and their bad inputs. Every step runs, and the target fails at the
+# end if any step failed.
+SIGNOFF_STEPS := \
+    "signoff run signoff/enc_slice.toml -j $(THREADS)" \
+    "signoff run signoff/enc_term.toml -j $(THREADS)" \
+    "signoff run signoff/enc_top.toml -j $(THREADS)" \
+    "$(MAKE) --no-print-directory -f flow/checks.mk checks LEVEL=enc_top THREADS=$(THREADS)" \
+    "$(MAKE) --no-print-directory -f flow/checks.mk flat-timing clock-check LEVEL=enc_slice" \
+    "$(MAKE) --no-print-directory -f flow/checks.mk flat-timing clock-check LEVEL=enc_term" \
+    "$(MAKE) --no-print-directory -f flow/checks.mk checks-bad" \
+    "tests/scan/run.sh enc_slice build/enc_slice/6_final.v" \
+    "tests/scan/run.sh enc_term build/enc_term/6_final.v" \
+    "tests/scan/run.sh enc_top build/enc_top/6_final.v build/enc_slice/6_final.v build/enc_term/6_final.v" \
+    "tests/scan/run_fault.sh" \
+    "tests/fourstate/run.sh" \
+    "tests/fourstate/run_fault.sh"
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory enc_top-gds THREADS=$(THREADS)
+	failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    eval "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # ---------------------------------------------------------------------------
 # Self-test of the floorplan check

@@ -22,12 +22,25 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # The scan flops are placed by the flow, so OpenROAD may size them.
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN*
-export LEVEL BUILD_DIR VIEWS_DIR SIGNOFF_MODE ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_PARAMETERS
+export LEVEL BUILD_DIR VIEWS_DIR SCAN_CHAINS_DIR SIGNOFF_MODE ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_PARAMETERS
 export SLOW_CORNER_LIBS FAST_CORNER_LIBS PICTURE ROUTE_PICTURE
 export SCAN_EN_FREE ?= 1
 export QT_QPA_PLATFORM := offscreen
 
 SETUP_TCL := flow/scripts/setup.tcl flow/$(LEVEL)/settings.tcl
+SCAN_CHAINS_DIR ?= $(VIEWS_DIR)
+
+# The top is floorplanned and placed on the partitions' early views, and
+# its clock tree and later stages read the final ones.
+ifeq ($(LEVEL),enc_top)
+EARLY_STAGES     := $(addprefix $(BUILD_DIR)/,2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb)
+FINAL_VIEWS      := $(FLOORPLAN_INPUTS)
+FLOORPLAN_INPUTS := $(subst $(VIEWS_DIR)/,$(VIEWS_DIR)/early/,$(FLOORPLAN_INPUTS))
+$(EARLY_STAGES): SLOW_CORNER_LIBS := $(subst $(VIEWS_DIR)/,$(VIEWS_DIR)/early/,$(SLOW_CORNER_LIBS))
+$(EARLY_STAGES): FAST_CORNER_LIBS := $(subst $(VIEWS_DIR)/,$(VIEWS_DIR)/early/,$(FAST_CORNER_LIBS))
+$(EARLY_STAGES): SCAN_CHAINS_DIR := $(VIEWS_DIR)/early
+$(EARLY_STAGES): ADDITIONAL_LEFS := $(subst $(VIEWS_DIR)/,$(VIEWS_DIR)/early/,$(ADDITIONAL_LEFS))
+endif
 
 # Script, then log name
 openroad_log = $(TIME) openroad -no_init -threads $(THREADS) -exit $(1) 2>&1 | tee $(BUILD_DIR)/logs/$(2).log
@@ -37,13 +50,14 @@ define openroad
 	$(call openroad_log,flow/scripts/$(1).tcl,$(1))
 endef
 
-.PHONY: synth floorplan pdn scan place cts route eco final gds check constraints check-bad constraints-bad
+.PHONY: synth floorplan pdn scan place cts groute route eco final gds check constraints check-bad constraints-bad
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 scan:      $(BUILD_DIR)/4_scan.odb
 place:     $(BUILD_DIR)/5_place.odb
 cts:       $(BUILD_DIR)/6_1_cts.odb
+groute:    $(BUILD_DIR)/6_2_groute.odb
 route:     $(BUILD_DIR)/6_3_route.odb
 eco:       $(BUILD_DIR)/6_4_eco.odb
 final:     $(BUILD_DIR)/6_final.odb
@@ -54,7 +68,11 @@ gds:       $(BUILD_DIR)/6_final.gds
 # ---------------------------------------------------------------------------
 
 # The netlist is remade whenever the RTL, the tables or the settings change.
-$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(wildcard tables/*.vh) flow/$(LEVEL)/config.mk flow/scripts/synth_params.tcl
+# Tables that the level's RTL includes; the termination partition has no
+# slice inside.
+SYNTH_TABLES := tables/enc_code.vh $(if $(filter enc_term,$(LEVEL)),,tables/slice_terms.vh)
+
+$(BUILD_DIR)/1_synth.v: $(VERILOG_FILES) $(SYNTH_TABLES) flow/$(LEVEL)/config.mk flow/scripts/synth_params.tcl
 	@mkdir -p $(BUILD_DIR)/logs
 	rm -f $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil $(ORFS_RESULTS)/1_2_yosys.v
 	$(TIME) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -80,7 +98,7 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/3_pdn.odb flow/scripts/scan.tcl $(SETUP_TC
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_scan.odb flow/scripts/place.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
 	$(call openroad,place)
 
-$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb flow/scripts/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/5_place.odb $(FINAL_VIEWS) flow/scripts/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
 	$(call openroad,cts)
 
 $(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_1_cts.odb flow/scripts/groute.tcl $(wildcard flow/$(LEVEL)/groute.tcl) flow/sdc/$(LEVEL).sdc $(SETUP_TCL)

@@ -33,28 +33,28 @@ set sram_tap_levels   2
 # i / 2, then chain i of the termination partition for i < 4, as enc_top
 # wires them, and ends on the top's own segment.
 set scan_chains 8
-set partition_chains {}
-foreach partition {enc_slice enc_term} {
-    set channel [open $::env(VIEWS_DIR)/${partition}_scan_chains.txt]
-    set lengths {}
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^([0-9]+)\s+[0-9]+\s+[0-9]+\s+([0-9]+)$} $line -> chain total]} {
-            lappend lengths $total
+set scan_lengths_before [apply {{folder} {
+    set totals {}
+    foreach partition {enc_slice enc_term} {
+        set file [open $folder/${partition}_scan_chains.txt]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^[0-9]+\s+[0-9]+\s+[0-9]+\s+([0-9]+)$} $line -> total]} {
+                dict lappend totals $partition $total
+            }
         }
+        close $file
     }
-    close $channel
-    dict set partition_chains $partition $lengths
-}
-set scan_lengths_before {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first  [expr {2 * ($chain % 2)}]
-    set slice  [lrange [dict get $partition_chains enc_slice] $first [expr {$first + 1}]]
-    set length [tcl::mathop::+ {*}$slice]
-    if {$chain < 4} {
-        incr length [lindex [dict get $partition_chains enc_term] $chain]
+    set lengths {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set first  [expr {2 * ($chain % 2)}]
+        set length [tcl::mathop::+ {*}[lrange [dict get $totals enc_slice] $first [expr {$first + 1}]]]
+        if {$chain < 4} {
+            incr length [lindex [dict get $totals enc_term] $chain]
+        }
+        lappend lengths $length
     }
-    lappend scan_lengths_before $length
-}
+    return $lengths
+}} $::env(SCAN_CHAINS_DIR)]
 
 # Global route
 set routing_adjustment 0.25

@@ -12,11 +12,21 @@ include flow/$(PARTITION)/config.mk
 
 THREADS   ?= 4
 VIEWS_DIR ?= build/views
+# The top's floorplan and placement read early views from the partition's
+# global route (EARLY=1), its clock tree and later stages the final ones.
+EARLY     ?= 0
+ifeq ($(EARLY),1)
+VIEWS_DIR := $(VIEWS_DIR)/early
+ROUTED    := build/$(PARTITION)/6_2_groute.odb
+PARASITICS :=
+else
 ROUTED    := build/$(PARTITION)/6_final.odb
+PARASITICS := build/$(PARTITION)/6_final.spef
+endif
 CORNERS   := slow typical fast
 TIME      := /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
-export PARTITION VIEWS_DIR ROUTED ASAP7_USE_VT ADDITIONAL_LIBS
+export PARTITION VIEWS_DIR ROUTED EARLY ASAP7_USE_VT ADDITIONAL_LIBS
 export QT_QPA_PLATFORM := offscreen
 
 define view_session
@@ -35,7 +45,7 @@ $(VIEWS_DIR)/$(PARTITION).lef: $(ROUTED) flow/enc_top/views.tcl
 
 # Each corner in a session of its own, since a model written with several
 # corners loaded takes the slow clock-to-output at the fast corner too.
-$(VIEWS_DIR)/$(PARTITION)_%.lib: $(ROUTED) build/$(PARTITION)/6_final.spef flow/enc_top/views.tcl flow/sdc/$(PARTITION).sdc
+$(VIEWS_DIR)/$(PARTITION)_%.lib: $(ROUTED) $(PARASITICS) flow/enc_top/views.tcl flow/sdc/$(PARTITION).sdc
 	$(call view_session,$*)
 
 # Chain lengths, from which the top's own segments are sized

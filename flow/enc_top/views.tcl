@@ -78,8 +78,14 @@ close $channel
 
 set ::env(SIGNOFF_MODE) func
 set ::env(SCAN_EN_FREE) 1
+# Early views rest on the placement estimate of the global-routed partition.
 set ::clock_tree_built 1
-read_spef [file rootname $::env(ROUTED)].spef
+if {$::env(EARLY)} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef [file rootname $::env(ROUTED)].spef
+}
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 

@@ -23,8 +23,17 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-puts [format "before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
-          [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+set worst [list [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+puts [format "before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" {*}$worst]
+
+# A level that meets timing on its routed wires is passed on as it is, since
+# even a small reroute takes the detailed router's full passes.
+if {[tcl::mathfunc::min {*}$worst] >= 0} {
+    puts "no repair needed"
+    write_stage 6_4_eco
+    file copy -force $build_dir/6_3_route.spef $build_dir/6_4_eco.spef
+    exit
+}
 
 # ---------------------------------------------------------------------------
 # Repair
