@@ -5,7 +5,7 @@
 # The clock enters at ser_refclk and reaches the tree through the serializer
 # and the clock mux, which the tree builder does not pass. A clock on the
 # mux output gives it the root net for the tree, and is deleted afterwards.
-set root_net [[[block] findInst u_clk_rst/u_aclk_gate/u_icg] findITerm CLK] getNet]
+set root_net [[[[block] findInst u_clk_rst/u_aclk_gate/u_icg] findITerm CLK] getNet]
 set root_pin ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {

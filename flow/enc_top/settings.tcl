@@ -33,6 +33,7 @@ set sram_tap_levels   2
 # i / 2, then chain i of the termination partition for i < 4, as enc_top
 # wires them, and ends on the top's own segment.
 set scan_chains 8
+set scan_port_ends 1
 set scan_lengths_before [apply {{folder} {
     set totals {}
     foreach partition {enc_slice enc_term} {

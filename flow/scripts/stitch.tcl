@@ -71,6 +71,9 @@ set scan_flops [serpentine $scan_flops]
 set flop_count [llength $scan_flops]
 
 # Own segment lengths that bring every chain to the same total length
+if {![info exists scan_port_ends]} {
+    set scan_port_ends 0
+}
 if {![info exists scan_lengths_before]} {
     set scan_lengths_before [lrepeat $scan_chains 0]
 }
@@ -119,6 +122,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set head [$tail_pin getNet]
     }
     set old_net [$tail_pin getNet]
+
+    # A level may end each chain on its register nearest to the scan_out
+    # port, so that the port path, which is timed in mode func too, stays
+    # short; the long hop is then an SI path with a whole period.
+    if {$scan_port_ends} {
+        lassign [port_location [[block] findBTerm scan_out\[$chain\]]] port_x port_y
+        set nearest 0
+        set best    -1
+        for {set k 0} {$k < [llength $flops]} {incr k} {
+            lassign [[lindex $flops $k] getLocation] x y
+            set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            if {$best < 0 || $distance < $best} {
+                set nearest $k
+                set best    $distance
+            }
+        }
+        set last  [lindex $flops $nearest]
+        set flops [concat [lreplace $flops $nearest $nearest] [list $last]]
+    }
     $tail_pin disconnect
 
     # The tie cell that held a partition's scan_out low goes with its net.

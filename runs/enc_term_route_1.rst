@@ -1,0 +1,74 @@
+====================================
+enc_term: first route and sign-off
+====================================
+
+The termination partition was taken from its placement to GDS by ``make enc_term-gds`` (clock tree,
+global route with repair and antenna diodes, detailed route, the routed-stage ECO, fill, extraction
+and the KLayout merge) and judged by ``signoff run signoff/enc_term.toml``. Term 5 is the first pass,
+term 6 the same placement taken again from the clock tree with the fixes below.
+
+Clock tree
+==========
+
+The first tree hung each SRAM clock pin straight on the leaf net of the nearest register. Three SRAMs
+shared one leaf, which then drove 100 fF with 176 ps of slew, and the SRAMs were clocked 454 ps after
+the source against 237 ps for the registers. Hold repair at the SRAM inputs then ran out of buffers
+(RSZ-0060 after 2,648). A buffer for each SRAM at its pin, fed from the leaf, left the SRAMs about
+80 ps late at FF. Each SRAM now has a buffer beside the branch buffer two levels above the leaf of
+the nearest register, which drives the wire to the SRAM, so that the SRAMs are clocked about 30 ps
+ahead of the mean. Hold repair then needed 2,240 buffers, most of them on the 470 ``tail_data`` inputs,
+whose minimum delay is the 30 ps of the budget, and at the SRAM inputs, which need 50 ps of hold.
+
+Sign-off of term 5
+==================
+
+Term 5 failed these items, each traced to a cause in the flow::
+
+    FAIL  equiv    4 of 523 outputs differ from the synthesised netlist: scan_out[0] ...
+    FAIL  routing  rules/Min_Area/M2: 8264 ... note: no wire has a patch: extract_parasitics
+                   drops them, so write the database and the DEF before it
+    FAIL  lvs      gds/wires: 4 wires ... on M2 at 2.856 38.493 um ...
+    FAIL  slack    setup/func/SS: -0.001293 ns, rst_n to u_store/ram[0].u_sram/u_ram/we_in
+                   hold/func/SS: -0.004665 ns, mat_wdata[7] to u_store/request_data[7]
+
+- Scan is now listed under ``[[inserted]]`` in every configuration.
+- The route stage wrote the database after extraction, which drops the router's patches. The route
+  and final stages now write the database and DEF first and extract afterwards.
+- The final report had read the SDC before the SPEF, so its port budgets counted from a clock
+  arrival without wires and it showed -32.0 ps where sign-off showed -1.3 ps. Every stage now reads
+  the SDC after the parasitics. The new ECO stage repairs setup and hold on the routed wires.
+
+Sign-off of term 6
+==================
+
+Term 6 ended with 24 checks passed, among them routing, lvs and drc with no violation, slack in
+both modes at SS, TT and FF (setup +19.8 ps, hold +4.7 ps), equiv, rtl, crossings, bench, coverage and
+mutants. It failed three checks, which stand in ``signoff/pending``:
+
+========== =============================================== ===========================================
+Check      Figure                                          Cause
+========== =============================================== ===========================================
+ir         0.558% VDD, 0.566% VSS (share 0.5%)             the SRAM clock tap buffers stand together
+clocks     98.1 ps clock slew at TT (limit 60)             one register on the branch net of the taps
+gatesim    all 16 items                                    AXI outputs undefined before aclk_out runs
+========== =============================================== ===========================================
+
+The tap buffers of term 6 stand beside one branch buffer, so four of them switch in one spot and load
+the branch net that also clocks ``u_store/request_data[27]``. Spreading the taps, or a second small
+buffer at each SRAM, is the next step. The gatesim items fail at cycle 3 of every run: the AXI slave's
+response register starts at a random value and has a synchronous reset, and ``aclk_out`` gives a
+few edges before the divider is held, so ``axi_bvalid`` can be high while ``aresetn`` is low, which
+the AXI protocol forbids. The fix is in the top's RTL and is open.
+
+========================= ============ ============
+Figure                    Term 5       Term 6
+========================= ============ ============
+Cells (final)             12,667       12,116
+Setup WNS, SS (sign-off)  -1.3 ps      +19.8 ps
+Hold WNS (sign-off)       -4.7 ps      +4.7 ps
+Routing violations        10,509       0
+DRC markers judged        7,021        0
+Power (workload)          n/r          31.06 mW
+========================= ============ ============
+
+Figures that touch the SRAMs rest on the typical-only fakeram_256x128 view and are estimates.
