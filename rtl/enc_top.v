@@ -91,6 +91,7 @@ module enc_top (
     // ---------------------------------------------------------------------------
 
     wire [639:0] tx_data;
+    wire [511:0] window_word;
     wire         tx_valid;
     wire         tx_sof;
     wire [3:0]   lane_en;
@@ -191,6 +192,7 @@ module enc_top (
         .trm_chain       (trm_chain),
         .trm_valid       (trm_valid),
         .tx_data         (tx_data),
+        .word_data       (window_word),
         .tx_valid        (tx_valid),
         .tx_sof          (tx_sof),
         .overrun_count   (overrun_count),
@@ -212,7 +214,7 @@ module enc_top (
     window u_window (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
-        .word_data       (tx_data[511:0]),
+        .word_data       (window_word),
         .word_valid      (tx_valid),
         .word_index      (word_index),
         .word_chain      (word_chain),

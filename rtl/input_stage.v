@@ -32,6 +32,7 @@ module input_stage (
 
     // Macro
     output wire [639:0] tx_data,
+    output wire [511:0] word_data,
     output reg          tx_valid,
     output reg          tx_sof,
 
@@ -151,6 +152,52 @@ module input_stage (
             end
 
             assign tx_data[512 + 64*group +: 64] = io_reg[512 + 64*group +: 64] & {64{parity_select}};
+        end
+    endgenerate
+
+    // ---------------------------------------------------------------------------
+    // Window copy
+    // ---------------------------------------------------------------------------
+
+    // The window SRAMs lie along the south edge, away from the serializer, so
+    // they take the word from a copy of io_reg's information bits with selects
+    // of its own, and io_reg drives the serializer alone. keep stops synthesis
+    // from merging the copy with io_reg.
+    reg [511:0] window_reg;
+
+    (* keep *)
+    always @(posedge clk) begin
+        window_reg <= fr_data;
+    end
+
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : window_group
+            reg         valid_keep;
+            reg         sof_keep;
+            reg         info_keep;
+            wire        data_select = valid_keep & (sof_keep | info_keep);
+            wire [63:0] data        = window_reg[64*group +: 64] & {64{data_select}};
+
+            (* keep *)
+            always @(posedge clk) begin
+                valid_keep <= fr_valid;
+                sof_keep   <= fr_sof;
+                info_keep  <= slot_info;
+            end
+
+            if (group < 6) begin : term_bits
+                reg  insert_keep;
+                wire term_select = insert_keep & ~sof_keep;
+
+                (* keep *)
+                always @(posedge clk) begin
+                    insert_keep <= term_insert;
+                end
+
+                assign word_data[64*group +: 64] = data | (term_hold[64*group +: 64] & {64{term_select}});
+            end else begin : info_bits
+                assign word_data[64*group +: 64] = data;
+            end
         end
     endgenerate
 
