@@ -15,6 +15,11 @@ set place_density         0.60
 set top_routing_layer     M7
 set congestion_iterations 10
 
+# Expected insertion from the serializer's word_clk pin, and at the
+# partitions' clock pins, whose own trees take about 190 ps
+set placement_latency           250
+set placement_partition_latency 60
+
 # Layout picture
 set picture_width         800
 
@@ -27,6 +32,8 @@ set setup_margin      10
 set hold_margin       10
 set hold_buffer_percent 40
 set sram_tap_levels   2
+set partition_tap_levels 8
+set remove_delay_buffers 1
 
 # Scan
 # Top chain i runs through chains 2(i mod 2) and 2(i mod 2) + 1 of slice

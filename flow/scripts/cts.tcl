@@ -20,9 +20,14 @@ if {[file exists flow/$level/cts.tcl]} {
 if {![info exists leaf_taps]} {
     set leaf_taps {}
 }
+if {![info exists partition_tap_levels]} {
+    set partition_tap_levels 0
+}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+        lappend leaf_taps [$inst findITerm clk]
+    } elseif {[$master isBlock] && $partition_tap_levels > 0 && [$master getName] in {enc_slice enc_term}} {
         lappend leaf_taps [$inst findITerm clk]
     }
 }
@@ -57,7 +62,10 @@ report_time "clock tree"
 # a buffer of its own beside a branch buffer sram_tap_levels above that
 # leaf, which drives the wire to the SRAM. The SRAM is then clocked a little
 # ahead of the registers, which spares hold buffers at its inputs, and the
-# leaf and branch nets carry no long wire.
+# leaf and branch nets carry no long wire. A hardened partition is tapped so
+# too, partition_tap_levels up, since its own tree comes on top; left to the
+# tree builder, its insertion delay made the builder delay the top's clock
+# gates by 21 buffers.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -88,12 +96,20 @@ foreach entry $tapped {
         puts "[$inst getName] clocked from [$net getName]"
         continue
     }
-    for {set level 0} {$level < $sram_tap_levels} {incr level} {
-        set branch [net_driver $net]
-        if {![string match BUF* [[$branch getMaster] getName]]} break
-        set net [[$branch findITerm A] getNet]
+    set levels $sram_tap_levels
+    set buffer_master $tap_buffer
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        set levels $partition_tap_levels
+        set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
     }
-    set buffer [odb::dbInst_create [block] $tap_buffer clkbuf_tap_$tap_count]
+    set branch [net_driver $net]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [net_driver $net]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set branch $driver
+        set net    [[$branch findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create [block] $buffer_master clkbuf_tap_$tap_count]
     set tap    [odb::dbNet_create [block] clknet_tap_$tap_count]
     $tap setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -103,6 +119,28 @@ foreach entry $tapped {
     $buffer setPlacementStatus PLACED
     incr tap_count
     puts "[$inst getName] clocked from [$net getName] through [$buffer getName] beside [$branch getName]"
+}
+
+# The tree builder balances a clock gate, as a sink, against the registers'
+# leaves and then hangs the gate's own subtree below it, which left the
+# top's gated registers 200 ps after the others. A level may take its delay
+# buffers out again (remove_delay_buffers).
+if {[info exists remove_delay_buffers] && $remove_delay_buffers} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+        if {![string match delaybuf_* [lindex [split [$inst getName] /] end]]} continue
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "$removed delay buffers removed"
 }
 
 # A clock that only guided the tree builder goes before timing.

@@ -114,11 +114,24 @@ report_time "incremental global route"
 # Reroute
 # ---------------------------------------------------------------------------
 
+# A detailed route on a routed level can stop at a pin beside the rerouted
+# wires that has lost its access points (DRT-1231). The repair is then
+# abandoned and the level is passed on as it was routed, with its misses.
 set route_args [list -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
+if {[catch {
     detailed_route {*}$route_args
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+} message]} {
+    puts "ECO ABANDONED: the reroute stopped with $message; the routed level is passed on unchanged"
+    set channel [open $build_dir/6_4_eco.abandoned w]
+    puts $channel $message
+    close $channel
+    file copy -force $build_dir/6_3_route.odb $build_dir/6_4_eco.odb
+    file copy -force $build_dir/6_3_route.spef $build_dir/6_4_eco.spef
+    exit
 }
 check_antennas -report_file $report.antennas.rpt
 report_time "detailed route"

@@ -4,6 +4,29 @@
 source flow/scripts/setup.tcl
 load_stage 4_scan
 read_constraints
+
+# A level may give the ideal clocks the insertion that its tree will have,
+# as latency at the register and SRAM clock pins and, less the partitions'
+# own trees, at the partitions' clock pins. The top's serializer checks its
+# inputs at its own clock pin, early in the tree, so without this the placer
+# sees no reason to keep io_reg beside it.
+if {[info exists placement_latency]} {
+    set registers  {}
+    set partitions {}
+    foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell eq "serdes_tx"} continue
+        if {$cell in {enc_slice enc_term}} {
+            lappend partitions $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    set_clock_latency $placement_latency $registers
+    set_clock_latency $placement_partition_latency $partitions
+    puts "placement latency [llength $registers] register and [llength $partitions] partition clock pins"
+}
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 set tie_cell TIELOx1_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 
