@@ -30,6 +30,20 @@ dense64 2 enc_slice      synthesis             20,211   n/a      n/a     n/a   n
 slice 5   enc_slice      place                 16,163   20,498   3,319   53.0  +60.7     0          +46.4 / +30.9 n/r      n/a  n/r   enc_slice_place_1.rst
 term 4    enc_term       place                 8,448    9,861    1,592   52.6  +62.9     0          +45.4 / -8.7  n/r      n/a  n/r   enc_term_place_1.rst
 top 5     enc_top        place                 16,217   21,595   3,772   62.0  -45.8     -108       +15.9 / +0.9  n/r      n/a  855   enc_top_place_1.rst
+top 1     enc_top        place                 17,169   23,067   3,852   62.9  -484.4    -114,032   +18.1 / +3.0  0.194    n/a  247   enc_top_place_1.rst
+top 2     enc_top        global route: stopped 16,156   22,765   3,929   62.7  -151.3    -5,621     +18.1 / +2.9  0.194    n/a  279   enc_top_groute_1.rst
+top 3     enc_top        global route          n/r      22,295   3,876   61.2  -204.8    -4,026     +14.8 / +1.1  245,910  n/a  1,056 enc_top_groute_1.rst
+top 4     enc_top        global route          16,154   21,585   3,799   62.0  -150.1    -2,604     +11.4 / -0.2  104      n/a  1,288 enc_top_groute_1.rst
+top 5 gr  enc_top        global route          16,217   21,595   3,772   62.0  -45.8     -108       +15.9 / +0.9  73       n/a  737   enc_top_groute_1.rst
+slice 6   enc_slice      global route: stopped 16,163   20,416   n/r     53.0  -68.5     -119       +45.7 / +19.6 n/r      n/a  533   enc_slice_route_1.rst
+slice 7   enc_slice      global route: stopped 16,163   20,224   n/r     52.6  -46.6     -52        +44.9 / +19.6 51,093   n/a  n/r   enc_slice_route_1.rst
+slice 8   enc_slice      global route: stopped 16,163   20,257   n/r     52.6  -71.7     -115       +46.4 / +19.7 77,840   n/a  326   enc_slice_route_1.rst
+slice 9   enc_slice      GDS, sign-off         24,660   26,346   3,825   50.3  -8.3      -13        +9.8 / +7.3   0        0    3,892 enc_slice_route_1.rst
+term 5    enc_term       GDS, sign-off         8,448    9,775    1,820   53.8  -1.3      -1         -4.7 / -2.1   0        7,021 n/r  enc_term_route_1.rst
+term 6    enc_term       GDS, sign-off         8,448    9,775    1,780   53.6  +19.8     0          +4.7 / +4.7   0        0    1,553 enc_term_route_1.rst
+top 6     enc_top        clock tree: stopped   16,231   21,624   n/r     n/r   -862.8    -388,484   n/r           n/r      n/a  n/r   enc_top_cts_1.rst
+top 7     enc_top        clock tree: stopped   16,231   21,624   n/r     n/r   -556.6    -233,830   n/r           n/r      n/a  n/r   enc_top_cts_1.rst
+top 8     enc_top        clock tree            16,231   21,808   3,859   61.3  -253.0    -120,222   -287.4 / -146.3 n/r    n/a  n/r   enc_top_cts_1.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ==== ===== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -41,3 +55,18 @@ placement, then runs the floorplan check and the constraint checks in both modes
 3 it took 1,052 s, and on that of slice 4 688 s: synthesis 112 s, floorplan 18 s, power grid 16 s,
 scan 16 s, placement 434 s (391 s of them in timing-driven global placement), floorplan check 48 s and
 constraint checks 43 s. Its figures equal those of the slice run on the same RTL.
+
+The enc_top rows are built by ``make enc_top-place`` and ``make enc_top-groute`` on the partition views
+of ``make views``, which come from the placed partitions without their clock trees, and on the
+typical-only view of fakeram7_64x256, so their figures are estimates. Their cells after synthesis are
+the top's own, and for the rows that reached global route Overflow is the global route's total
+overflow in gcell edges. Timing at global route is in ``enc_top_groute_1.rst``.
+
+From slice 6 on, every level is stitched for scan after global placement. The rows of this pass give
+the last stage reached. For a routed row, WNS and TNS are the sign-off command's at SS where it ran
+(term 5 and 6) and otherwise the flow's on extracted wires, Overflow is the global route's, DRC is
+the count of judged DRC markers, and Time is the detailed route's. Slices 6 to 8 were judged at global
+route with a bounded route and stopped (``enc_slice_route_1.rst``). The top's rows 6 to 8 were placed
+on the partitions' early views and timed with their clock trees on the partitions' routed views; their
+figures rest on those views and on the typical-only SRAM views, and are estimates. The hold figures of
+top 8 carry the slow corner's latency of ``axi_clk`` at the fast corner (``enc_top_cts_1.rst``).

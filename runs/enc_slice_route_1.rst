@@ -71,3 +71,35 @@ sixteen circulants) sums its own terms in a module of its own (``slice_region``)
 keeps the grouping, and only the eight shares of each of the 128 sum bits cross the strip. The strip,
 its outline ratio and its pin order stay as planned. The bench passed on the new RTL (12 of 12
 items, 680.1 Gb/s, latency 10 cycles, ``signoff run --only bench``).
+
+Slice 9: the region sums routed
+================================
+
+Slice 9 takes the new RTL (synthesis 24,660 cells, 3,432 um2, so a 258.4 x 29.4 um core at the same
+50% target) through every stage. Its global route converged after two rip-up passes with no
+overflow, and the horizontal layers kept room::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              190897        105314           55.17%             0 /  0 /  0
+    M4              205222        100594           49.02%             0 /  0 /  0
+    M6              123848         44811           36.18%             0 /  0 /  0
+    Total           972847        379809           39.04%             0 /  0 /  0
+
+========================== =========== =========== =========== ===========
+Stage                      Cells       Setup SS    Hold SS     Hold FF
+========================== =========== =========== =========== ===========
+Placement (ideal clocks)   26,346      -62.5 ps    +48.0 ps    +19.8 ps
+Clock tree (placement RC)  26,788      +11.4 ps    +1.6 ps     -0.7 ps
+Global route (repaired)    27,238      +12.0 ps    +10.0 ps    +10.0 ps
+Detailed route (extracted) 27,238      -8.3 ps     +9.8 ps     +7.3 ps
+========================== =========== =========== =========== ===========
+
+The detailed route took 3,892 s on four threads and ended with no violation. On the extracted wires
+setup missed by 8.3 ps at SS on two endpoints. The ECO stage repaired them, but its reroute stopped
+after 29 minutes on a pin that had lost its access points next to the rerouted wires::
+
+    [ERROR DRT-1231] Pin u_dense/_6906_/B does not have access point
+
+The ECO script now abandons the repair in that case and passes the routed slice on unchanged, so the
+final slice keeps the 8.3 ps miss, which stands in ``signoff/pending``. Taking the wires of that
+pin's nets out and routing again is the next step.

@@ -1,0 +1,66 @@
+=============================
+enc_top: first clock trees
+=============================
+
+The top was placed on the partitions' early views (from their global route) and its clock tree was
+built on their routed views (``make enc_top-cts``). The tree builder cannot pass the serializer and
+the clock mux, so the CTS stage puts a temporary clock on the mux output, builds the tree from there
+and deletes it again.
+
+Top 6: partitions left to the tree builder
+==========================================
+
+The placement of top 6 met setup at SS within 2.1 ps on ideal clocks. The tree builder took the five
+partition clock pins and the top's three clock gates as one macro tree and the 4,294 other sinks as a
+register tree. It balanced the clock gates, as sinks, against the partitions' insertion delay from
+their views, and added 21 delay buffers before the AXI gate, so the gates' own subtrees came on top::
+
+    u_clk_rst/u_aclk_gate/delaybuf_12_word_clk_tree/Y   783.53
+    u_clk_rst/u_aclk_gate/u_icg/GCLK                     811.20
+    axi_clk n=255 min 720.1 max 748.7 mean 740.6
+    word_clk n=5208 min 154.1 max 557.3 mean 549.3
+
+Timing repair then started from -862.8 ps on 793 endpoints and was stopped.
+
+Top 7: partitions tapped, delay buffers removed
+===============================================
+
+The CTS stage now takes the partitions' clock pins off the net like the SRAMs', and hangs each on a
+buffer of its own at the root of the register tree, since each partition's own tree of about 190 ps
+comes on top. With the partitions gone the builder still added 17 delay buffers to the clock gates'
+branches (axi_clk 626 ps against word_clk 420 ps), so the stage removes the builder's delay buffers.
+The two clocks then reached their registers at 340 and 411 ps on average from ``ser_refclk`` at SS
+with placement parasitics.
+
+Repair then started from -556.6 ps on 674 endpoints, the worst at the serializer's data pins::
+
+    u_input/io_reg[119]/CLK            460.84 (clock arrival)
+    place17466/Y (BUFx6f)              147.56 ... four more buffers on a long wire
+    u_serdes/tx_data[119]             1304.52 arrival, 1012.86 required, slack -291.67
+
+The serializer checks its inputs at its own ``word_clk`` pin, 162 ps after ``ser_refclk``, while
+``io_reg`` is clocked at the registers' mean, so these paths have about 550 ps for clock-to-output,
+the masking and the wire. The placement had seen ideal clocks and put ``io_reg`` between the
+serializer and the window SRAMs, which it also drives.
+
+Top 8: placement with the expected insertion
+============================================
+
+The top's placement now gives the ideal clocks the insertion that the tree will have: 250 ps at the
+register and SRAM clock pins and 60 ps at the partitions' pins, none at the serializer. The
+placement reported -254.8 ps, on a ``scan_out`` port path that the latency shifts, and -30.7 ps from
+``io_reg`` to the serializer. After the tree, repair started from -393.0 ps on 902 endpoints and
+ended at -253.0 ps (TNS -120 ns), still on ``io_reg`` to ``u_serdes/tx_data``.
+
+Hold read -287.4 ps at SS and -146.3 ps at FF, most of it from enc_term's ``mat_rdata`` into the AXI
+registers, where ``axi_clk`` showed 734.7 ps of latency at the fast corner. With both corners loaded
+in one session, the divided clock takes the slow corner's latency up to its gate at the fast corner
+too, so these figures are not sign-off's, and the flow's hold repair gave up after 18 buffers.
+
+Next
+====
+
+``io_reg`` cannot stay beside the macro while it also drives the window. Commit c9c1882 gives the
+window a copy of the 512 information bits with selects of its own, so that ``io_reg`` drives the
+serializer alone. Hold repair of the top must run with one corner loaded, or on a session that
+times ``axi_clk`` at the fast corner from its own latency.
