@@ -103,6 +103,7 @@ module input_stage (
     // The copies carry keep, since synthesis would otherwise merge them.
     reg [639:0] io_reg;
 
+    (* keep *)
     always @(posedge clk) begin
         io_reg <= {parity, fr_data};
     end
@@ -161,8 +162,8 @@ module input_stage (
 
     // The window SRAMs lie along the south edge, away from the serializer, so
     // they take the word from a copy of io_reg's information bits with selects
-    // of its own, and io_reg drives the serializer alone. keep stops synthesis
-    // from merging the copy with io_reg.
+    // of its own, and io_reg drives the serializer alone. keep on both stops
+    // synthesis from merging the copy with io_reg.
     reg [511:0] window_reg;
 
     (* keep *)
