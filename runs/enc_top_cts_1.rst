@@ -57,10 +57,23 @@ registers, where ``axi_clk`` showed 734.7 ps of latency at the fast corner. With
 in one session, the divided clock takes the slow corner's latency up to its gate at the fast corner
 too, so these figures are not sign-off's, and the flow's hold repair gave up after 18 buffers.
 
+Top 9: the window copy
+======================
+
+Top 9 takes the RTL of commit c9c1882, in which the window takes the word from a copy of ``io_reg``'s
+information bits, through synthesis (16,825 own cells), placement and the clock tree, with the
+settings of top 8. Only the copy carried keep, and synthesis merged ``io_reg``'s 512 information bits
+into it (512 ``window_reg`` and 128 ``io_reg`` flops in the netlist), so one register still fed both
+masks; the masks themselves were apart. Commit 176f784 keeps both registers. The placement's failing endpoints were all ``scan_out`` port paths, which the
+placement latency shifts, and none from ``io_reg`` to the serializer. After the tree and its repair,
+timed again with the SDC read on the estimated wires, one endpoint missed setup at SS by 3.5 ps
+(``u_clk_rst/core_rst_n`` to ``u_axi_regs/write_slverr``), against -253.0 ps in top 8. Hold missed
+on three scan paths that cross from ``axi_clk`` to ``word_clk`` registers, by up to 69.7 ps, since the
+AXI registers sit 70 ps ahead of the word clock's mean.
+
 Next
 ====
 
-``io_reg`` cannot stay beside the macro while it also drives the window. Commit c9c1882 gives the
-window a copy of the 512 information bits with selects of its own, so that ``io_reg`` drives the
-serializer alone. Hold repair of the top must run with one corner loaded, or on a session that
-times ``axi_clk`` at the fast corner from its own latency.
+The window copy holds. The top's chains should keep the two clocks' registers apart or cross them
+with a hold margin, and hold repair of the top must run with one corner loaded, or on a session
+that times ``axi_clk`` at the fast corner from its own latency.

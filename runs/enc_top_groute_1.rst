@@ -102,3 +102,30 @@ Not checked
 
 No detailed route was run, so the DRC count is not known. The congestion heat map could not be drawn:
 in a batch session the GUI leaves it empty (GUI-0066), so no congestion picture was made.
+
+Top 9: the wider slices
+=======================
+
+Top 9 has the slices of 258.4 x 29.4 um (core) from the region sums and a 479.0 x 239.0 um core. Its
+clock tree database was routed globally with the rip-up passes bounded to five and congestion allowed
+(a probe, not a flow stage; the flow's own global route of top 8, on the earlier RTL, was stopped
+after 37 minutes of rip-up passes). The bus crosses the stack on M7 with room to spare, since the
+wider slices have 4,038 M7 tracks::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1307745        335354           25.64%             5 /  1 / 7554
+    M4             1275620        371038           29.09%             6 /  1 / 17530
+    M6             1046453        419565           40.09%             6 /  1 / 24692
+    M7             1800750        538206           29.89%             2 /  4 / 1832
+    Total          8469610       2381576           28.12%            22 / 14 / 57467
+
+    slice       M7 nets strap tracks  M7 tracks   used %
+    u_slice0       2115          510       4038     65.0
+    u_slice1       1843          510       4038     58.3
+    u_slice2       1728          510       4038     55.4
+    u_slice3       1018          510       4038     37.8
+
+The overflow lies on the horizontal layers, 12,274 of it over the slice stack (in its 12 um channels,
+where the top has M2, M4 and M6 between the partitions' obstructions) and 9,185 in the SRAM row, whose
+10 um channels carry the SRAM pins' nets. Wider channels in the stack and the row, or fewer top nets
+along them, are the next floorplan step; the congestion map could not be drawn in a batch session.
