@@ -45,6 +45,7 @@ top 6     enc_top        clock tree: stopped   16,231   21,624   n/r     n/r   -
 top 7     enc_top        clock tree: stopped   16,231   21,624   n/r     n/r   -556.6    -233,830   n/r           n/r      n/a  n/r   enc_top_cts_1.rst
 top 8     enc_top        clock tree            16,231   21,808   3,859   61.3  -253.0    -120,222   -287.4 / -146.3 n/r    n/a  n/r   enc_top_cts_1.rst
 top 9     enc_top        clock tree            16,825   22,353   n/r     n/r   -3.5      -3.5       -69.7 / n/r   n/r      n/a  n/r   enc_top_cts_1.rst
+top 10    enc_top        clock tree            17,337   22,808   n/r     n/r   -75.2     -120       n/r           n/r      n/a  n/r   enc_top_cts_1.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ==== ===== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -67,8 +68,8 @@ From slice 6 on, every level is stitched for scan after global placement. The ro
 the last stage reached. For a routed row, WNS and TNS are the sign-off command's at SS where it ran
 (term 5 and 6) and otherwise the flow's on extracted wires, Overflow is the global route's, DRC is
 the count of judged DRC markers, and Time is the detailed route's. Slices 6 to 8 were judged at global
-route with a bounded route and stopped (``enc_slice_route_1.rst``). The top's rows 6 to 9 were placed
+route with a bounded route and stopped (``enc_slice_route_1.rst``). The top's rows 6 to 10 were placed
 on the partitions' early views and timed with their clock trees on the partitions' routed views; their
 figures rest on those views and on the typical-only SRAM views, and are estimates. The hold figures of
-top 8 carry the slow corner's latency of ``axi_clk`` at the fast corner, and those of top 9 are read
+top 8 carry the slow corner's latency of ``axi_clk`` at the fast corner, and those of tops 9 and 10 are read
 again with the SDC on the estimated wires (``enc_top_cts_1.rst``).

@@ -71,6 +71,21 @@ timed again with the SDC read on the estimated wires, one endpoint missed setup 
 on three scan paths that cross from ``axi_clk`` to ``word_clk`` registers, by up to 69.7 ps, since the
 AXI registers sit 70 ps ahead of the word clock's mean.
 
+Top 10: both registers kept
+===========================
+
+Top 10 takes the RTL of commit 176f784 (17,337 own cells, with 640 ``io_reg`` and 512 ``window_reg``
+flops) through placement and the clock tree with the same settings. Timed again with the SDC on the
+estimated wires, five endpoints missed setup at SS, none of them at the serializer::
+
+     1    -75.2 fr_valid -> u_input/underrun_event/D
+     1    -20.0 fr_sof -> u_input/term_err_event/D
+     1    -17.6 fr_sof -> u_input/overrun_event/D
+     2     -3.7 u_input/window_group[*].info_keep -> u_window/sram[*].u_sram/u_ram/wd_in[*]
+
+The three event registers take a framer pin through a gate, which the input budget of 425 ps after
+the mean clock arrival leaves too little room for across the west column.
+
 Next
 ====
 

@@ -1,4 +1,19 @@
 name,figure,value
+enc_slice,bench_cycles,44725
+enc_slice,bench_output_gbps,680.1
+enc_slice,bench_parity_latency_cycles,10
+enc_slice,cell_area_um2,3802.33
+enc_slice,core_area_um2,7606.01
+enc_slice,die_area_um2,7745.57
+enc_slice,excepted_endpoints,0
+enc_slice,exceptions,1
+enc_slice,hold_slack_ns,0.007261
+enc_slice,period_ns,0.941
+enc_slice,power_mw,11.978
+enc_slice,setup_slack_ns,-0.008276
+enc_slice,synth_cells,24660
+enc_slice,timed_endpoints,11554
+enc_slice,wire_length_um,224868
 enc_term,bench_cycles,44725
 enc_term,bench_output_gbps,680.1
 enc_term,bench_parity_latency_cycles,10
