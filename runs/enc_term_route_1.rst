@@ -15,8 +15,9 @@ shared one leaf, which then drove 100 fF with 176 ps of slew, and the SRAMs were
 the source against 237 ps for the registers. Hold repair at the SRAM inputs then ran out of buffers
 (RSZ-0060 after 2,648). A buffer for each SRAM at its pin, fed from the leaf, left the SRAMs about
 80 ps late at FF. Each SRAM now has a buffer beside the branch buffer two levels above the leaf of
-the nearest register, which drives the wire to the SRAM, so that the SRAMs are clocked about 30 ps
-ahead of the mean. Hold repair then needed 2,240 buffers, most of them on the 470 ``tail_data`` inputs,
+the nearest register, which drives the wire to the SRAM. The SRAMs of term 6 are clocked 266 ps
+after the port on average at SS, against 234 ps for the registers (``clock_tree_enc_term.rst``), so
+the long wire to each SRAM costs about as much as the two branch levels save. Hold repair then needed 2,240 buffers, most of them on the 470 ``tail_data`` inputs,
 whose minimum delay is the 30 ps of the budget, and at the SRAM inputs, which need 50 ps of hold.
 
 Sign-off of term 5

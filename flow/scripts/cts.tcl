@@ -60,9 +60,9 @@ report_time "clock tree"
 
 # A port buffer hangs on the leaf net of the nearest register. An SRAM gets
 # a buffer of its own beside a branch buffer sram_tap_levels above that
-# leaf, which drives the wire to the SRAM. The SRAM is then clocked a little
-# ahead of the registers, which spares hold buffers at its inputs, and the
-# leaf and branch nets carry no long wire. A hardened partition is tapped so
+# leaf, which drives the wire to the SRAM. The SRAM is then clocked near the
+# registers' mean, which spares hold buffers at its inputs, and the leaf and
+# branch nets carry no long wire. A hardened partition is tapped so
 # too, partition_tap_levels up, since its own tree comes on top; left to the
 # tree builder, its insertion delay made the builder delay the top's clock
 # gates by 21 buffers.
