@@ -39,11 +39,11 @@ slice 6   enc_slice      global route: stopped 16,163   20,416   n/r     53.0  -
 slice 7   enc_slice      global route: stopped 16,163   20,224   n/r     52.6  -46.6     -52        +44.9 / +19.6 51,093   n/a  n/r   enc_slice_route_1.rst
 slice 8   enc_slice      global route: stopped 16,163   20,257   n/r     52.6  -71.7     -115       +46.4 / +19.7 77,840   n/a  326   enc_slice_route_1.rst
 slice 9   enc_slice      GDS, sign-off         24,660   26,346   3,825   50.3  -8.3      -13        +9.8 / +7.3   0        0    3,892 enc_slice_route_1.rst
-term 5    enc_term       GDS, sign-off         8,448    9,775    1,820   53.8  -1.3      -1         -4.7 / -2.1   0        7,021 n/r  enc_term_route_1.rst
+term 5    enc_term       GDS, sign-off         8,448    9,775    1,820   53.8  -1.3      -1         -4.7 / -2.1   0        7021 n/r   enc_term_route_1.rst
 term 6    enc_term       GDS, sign-off         8,448    9,775    1,780   53.6  +19.8     0          +4.7 / +4.7   0        0    1,553 enc_term_route_1.rst
 top 6     enc_top        clock tree: stopped   16,231   21,624   n/r     n/r   -862.8    -388,484   n/r           n/r      n/a  n/r   enc_top_cts_1.rst
 top 7     enc_top        clock tree: stopped   16,231   21,624   n/r     n/r   -556.6    -233,830   n/r           n/r      n/a  n/r   enc_top_cts_1.rst
-top 8     enc_top        clock tree            16,231   21,808   3,859   61.3  -253.0    -120,222   -287.4 / -146.3 n/r    n/a  n/r   enc_top_cts_1.rst
+top 8     enc_top        clock tree            16,231   21,808   3,859   61.3  -253.0    -120,222   -287 / -146   n/r      n/a  n/r   enc_top_cts_1.rst
 top 9     enc_top        clock tree            16,825   22,353   n/r     n/r   -3.5      -3.5       -69.7 / n/r   n/r      n/a  n/r   enc_top_cts_1.rst
 top 10    enc_top        clock tree            17,337   22,808   n/r     n/r   -75.2     -120       n/r           n/r      n/a  n/r   enc_top_cts_1.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ==== ===== ==============================

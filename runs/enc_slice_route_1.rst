@@ -1,6 +1,6 @@
-=========================================
+==========================================
 enc_slice: global route of the 8.7:1 strip
-=========================================
+==========================================
 
 Slice 6 was placed on the planned strip of 234.3 x 27.0 um (core) at 53% utilization, with the scan
 chains stitched after global placement, and its clock tree was built (``make enc_slice-cts``): 21,745

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 enc_top: global route of the window bus
-=====================================
+=======================================
 
 The placed top was routed globally (``make enc_top-groute``) to see whether the 2,048-bit window bus
 crosses the slice stack on M7 (design review DR-7). The partitions own M1 to M6 inside their outlines,
