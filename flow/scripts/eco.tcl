@@ -31,9 +31,79 @@ puts [format "before: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF"
 # (flow/LEVEL/eco.tcl), made below with the repair.
 set level_edits [file exists flow/$level/eco.tcl]
 
+# ---------------------------------------------------------------------------
+# Violations left by the detailed route
+# ---------------------------------------------------------------------------
+
+# The router may end its passes with violations left (droute_end_iter). The
+# signal and clock nets that its report names at each of them lose their
+# wires below and are routed again with the repair. A line of the report
+# that does not parse stops the stage.
+proc route_violations {file} {
+    set violations {}
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set entry {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s*violation type: (.*)$} $line -> type]} {
+            if {$entry ne ""} {
+                error "$file:$number: violation without a bbox line"
+            }
+            set entry [dict create type $type sources {}]
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources] && $entry ne ""} {
+            dict set entry sources [regexp -all -inline {\S+} $sources]
+        } elseif {[regexp {^\s*congestion information:} $line] && $entry ne ""} {
+            continue
+        } elseif {[regexp {^\s*bbox = \( ([-0-9.e]+), ([-0-9.e]+) \) - \( ([-0-9.e]+), ([-0-9.e]+) \) on Layer (\S+)} \
+                       $line -> x1 y1 x2 y2 layer] && $entry ne ""} {
+            dict set entry bbox [list $x1 $y1 $x2 $y2]
+            dict set entry layer $layer
+            lappend violations $entry
+            set entry {}
+        } else {
+            error "$file:$number: unparsed line: $line"
+        }
+    }
+    if {$entry ne ""} {
+        error "$file: the last violation has no bbox line"
+    }
+    return $violations
+}
+
+set route_report $build_dir/reports/6_3_route.drc.rpt
+if {![file exists $route_report]} {
+    error "the detailed route's report $route_report is missing"
+}
+set violation_nets {}
+set unrepairable 0
+set violations [route_violations $route_report]
+foreach violation $violations {
+    set found 0
+    foreach source [dict get $violation sources] {
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set violation_nets $name $net
+        set found 1
+    }
+    if {!$found} {
+        incr unrepairable
+        puts "route violation without a signal or clock net: [dict get $violation type]\
+              on [dict get $violation layer] at [dict get $violation bbox] ([dict get $violation sources])"
+    }
+}
+puts "[llength $violations] violations left by the detailed route: [dict size $violation_nets] nets to reroute,\
+      $unrepairable violations with none"
+set reroute_needed [expr {$level_edits || [dict size $violation_nets] > 0}]
+set full_repair [expr {![info exists eco_full_repair] || $eco_full_repair}]
+
 # A level that meets timing on its routed wires is passed on as it is, since
 # even a small reroute takes the detailed router's full passes.
-if {[tcl::mathfunc::min {*}$worst] >= 0 && !$level_edits} {
+if {[tcl::mathfunc::min {*}$worst] >= 0 && !$reroute_needed} {
     puts "no repair needed"
     write_stage 6_4_eco
     file copy -force $build_dir/6_3_route.spef $build_dir/6_4_eco.spef
@@ -54,7 +124,7 @@ if {[tcl::mathfunc::min {*}$worst] < 0} {
     set worst [worst_slacks]
     puts [format "after %d threshold swaps: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $swaps {*}$worst]
 }
-if {[tcl::mathfunc::min {*}$worst] >= 0 && !$level_edits} {
+if {[tcl::mathfunc::min {*}$worst] >= 0 && !$reroute_needed} {
     puts "no reroute needed"
     write_stage 6_4_eco
     file copy -force $build_dir/6_3_route.spef $build_dir/6_4_eco.spef
@@ -63,7 +133,7 @@ if {[tcl::mathfunc::min {*}$worst] >= 0 && !$level_edits} {
 
 # A level may stop after the swaps (eco_full_repair 0), where this session's
 # slack is not to be trusted; it then goes on with its misses to sign-off.
-if {[info exists eco_full_repair] && !$eco_full_repair && !$level_edits} {
+if {!$full_repair && !$reroute_needed} {
     puts "no further repair in this level's ECO (eco_full_repair 0); passed on with the swaps"
     write_stage 6_4_eco
     file copy -force $build_dir/6_3_route.spef $build_dir/6_4_eco.spef
@@ -96,7 +166,7 @@ if {$level_edits} {
     set worst [worst_slacks]
     puts [format "after the level's edits: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" {*}$worst]
 }
-if {[tcl::mathfunc::min {*}$worst] < 0} {
+if {$full_repair && [tcl::mathfunc::min {*}$worst] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 }
@@ -142,6 +212,7 @@ dict for {name net} $nets_before {
         }
     }
 }
+set touched [dict merge $touched $violation_nets]
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -161,7 +232,10 @@ report_time "incremental global route"
 # instance then lose their wires too, and the route runs again, up to three
 # times. After that the repair is abandoned and the level is passed on as it
 # was routed, with its misses.
-set route_args [list -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1]
+if {![info exists droute_end_iter]} {
+    set droute_end_iter 64
+}
+set route_args [list -output_drc $report.drc.rpt -droute_end_iter $droute_end_iter -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {
         detailed_route {*}$route_args
