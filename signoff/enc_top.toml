@@ -94,3 +94,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
+
+# ---------------------------------------------------------------------------
+# Ports that the interface specification fixes or ignores
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers OKAY (00) or SLVERR (10) only (interface specification, section 2.3), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words and bits 1:0 of the byte addresses are ignored (interface specification, section 2.3)"
+
+# ---------------------------------------------------------------------------
+# Reset crossings
+# ---------------------------------------------------------------------------
+# Both resets are asynchronous at the pins and enter only the first stage of
+# two-stage synchronizers (specification, section 7.1). In shift the scan
+# clock runs the synchronizers and no reset is applied.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_rst.u_rst_sync.stage1_q"]
+modes  = ["func"]
+reason = "rst_n passes a two-stage synchronizer on the root clock and forms the core reset (specification, section 7.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["aresetn"]
+to     = ["u_clk_rst.u_aresetn_root_sync.stage1_q", "u_clk_rst.u_aresetn_sync.stage1_q"]
+modes  = ["func"]
+reason = "aresetn passes a two-stage synchronizer on axi_clk, which forms the AXI reset, and one on the root clock, which only decides when the AXI divider is cleared (specification, section 7.1)"
