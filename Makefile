@@ -54,15 +54,15 @@ views: $(addsuffix -gds,$(PARTITIONS))
 # ---------------------------------------------------------------------------
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks and their bad inputs. Every step runs, and the target fails at the
-# end if any step failed.
+# checks and their bad inputs. Every step runs, and every check within a
+# step (make -k), and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := \
     "signoff run signoff/enc_slice.toml -j $(THREADS)" \
     "signoff run signoff/enc_term.toml -j $(THREADS)" \
     "signoff run signoff/enc_top.toml -j $(THREADS)" \
-    "$(MAKE) --no-print-directory -f flow/checks.mk checks LEVEL=enc_top THREADS=$(THREADS)" \
-    "$(MAKE) --no-print-directory -f flow/checks.mk flat-timing clock-check LEVEL=enc_slice" \
-    "$(MAKE) --no-print-directory -f flow/checks.mk flat-timing clock-check LEVEL=enc_term" \
+    "$(MAKE) -k --no-print-directory -f flow/checks.mk checks LEVEL=enc_top THREADS=$(THREADS)" \
+    "$(MAKE) -k --no-print-directory -f flow/checks.mk flat-timing clock-check LEVEL=enc_slice" \
+    "$(MAKE) -k --no-print-directory -f flow/checks.mk flat-timing clock-check LEVEL=enc_term" \
     "$(MAKE) --no-print-directory -f flow/checks.mk checks-bad" \
     "tests/scan/run.sh enc_slice build/enc_slice/6_final.v" \
     "tests/scan/run.sh enc_term build/enc_term/6_final.v" \
