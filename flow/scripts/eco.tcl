@@ -58,7 +58,7 @@ proc route_violations {file} {
             dict set entry sources [regexp -all -inline {\S+} $sources]
         } elseif {[regexp {^\s*congestion information:} $line] && $entry ne ""} {
             continue
-        } elseif {[regexp {^\s*bbox = \( ([-0-9.e]+), ([-0-9.e]+) \) - \( ([-0-9.e]+), ([-0-9.e]+) \) on Layer (\S+)} \
+        } elseif {[regexp {^\s*bbox = \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) - \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) on Layer (\S+)} \
                        $line -> x1 y1 x2 y2 layer] && $entry ne ""} {
             dict set entry bbox [list $x1 $y1 $x2 $y2]
             dict set entry layer $layer
