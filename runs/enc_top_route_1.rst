@@ -86,8 +86,8 @@ supply pins, from which the check feeds the grid, stop at the macro's edge. The 
 macro's own stripes, so VDDP has no drop. The top's database carries the master of ``enc_term``
 read from the early views at the floorplan, and the later stages do not replace it. The check
 found no run of the slice's own that had judged its current GDS, so that run was repeated on it. A second whole run
-with the pending rows (``-j 7``) was OPEN on every check it had finished when the session ended
-during its drc (181 of 231 windows); both runs' check lines are in ``runs/enc_top_signoff.txt``.
+with the pending rows (``-j 7``) ended SIGNOFF FAIL on levels alone (20 passed, 8 open): it still found no run of the slice's own
+on the slice's GDS; both runs' check lines are in ``runs/enc_top_signoff.txt``.
 
 Flat timing and clock tree (DR-8)
 =================================
