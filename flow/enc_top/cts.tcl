@@ -2,6 +2,26 @@
 # cts.tcl : clock root, trunk and taps of the top
 # ---------------------------------------------------------------------------
 
+# The placement hook (flow/enc_top/place.tcl) leaves the buffers that it
+# took off their nets floating, since deleting them in that session left a
+# stale pin for its design repair; they are deleted here, with their empty
+# output nets.
+set floating 0
+foreach inst [[block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm A] getNet] ne "NULL" || [[$inst findITerm Y] getNet] ne "NULL"} continue
+    odb::dbInst_destroy $inst
+    incr floating
+}
+set empty 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr empty
+    }
+}
+puts "$floating floating buffers and $empty empty nets deleted"
+
 # The clock enters at ser_refclk and reaches the tree through the serializer
 # and the clock mux, which the tree builder does not pass. A clock on the
 # mux output gives it the root net for the tree, and is deleted afterwards.

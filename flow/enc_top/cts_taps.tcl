@@ -7,8 +7,8 @@
 # partition_latency after it, a clock gate with its gated tree, or an SRAM's
 # clock pin on a branch of its own (below). Every
 # group is brought to the latest group's arrival at SS by delay buffers at
-# the head of its branch, and the region that holds io_reg is brought
-# io_lead ahead of it, so that the serializer's inputs launch early.
+# the head of its branch, and the region that holds io_reg io_lead ahead of
+# it (behind it where io_lead is below zero).
 
 # With both corners in one session, a generated clock's source latency mixes
 # them (flow/enc_top/settings.tcl, eco_full_repair), so the generated clocks
@@ -172,6 +172,18 @@ proc pad_branch {head count} {
     [$head findITerm A] connect $input
 }
 
+# The target is the latest group's arrival, io_reg's region counted at
+# io_lead ps later than it stands, so that a region held behind the target
+# (io_lead below zero) does not raise it.
+proc common_target {groups arrivals} {
+    global io_group io_lead
+    set latest {}
+    foreach group $groups arrival $arrivals {
+        lappend latest [expr {[lindex $group 0] eq $io_group ? $arrival + $io_lead : $arrival}]
+    }
+    return [tcl::mathfunc::max {*}$latest]
+}
+
 timed_tree
 foreach inst [lsort -dictionary [lmap inst [[block] getInsts] {$inst getName}]] {
     if {![string match clkbuf_trunk_* $inst]} continue
@@ -184,7 +196,7 @@ for {set pass 1} {$pass <= $trunk_passes} {incr pass} {
         timed_tree
     }
     set arrivals [lmap group $groups {group_arrival $group}]
-    set target [tcl::mathfunc::max {*}$arrivals]
+    set target [common_target $groups $arrivals]
     puts [format "pass %d: target %.1f ps at SS" $pass $target]
     set padded 0
     foreach group $groups arrival $arrivals {
@@ -206,7 +218,7 @@ for {set pass 1} {$pass <= $trunk_passes} {incr pass} {
 # Arrivals as the tree now stands, for the log
 timed_tree
 set arrivals [lmap group $groups {group_arrival $group}]
-set target [tcl::mathfunc::max {*}$arrivals]
+set target [common_target $groups $arrivals]
 puts [format "trunk after the delays: %d delay buffers, target %.1f ps at SS" $pad_count $target]
 foreach group $groups arrival $arrivals {
     set registers [lindex $group 2]

@@ -14,6 +14,10 @@ set snap_margin         0.1
 # registers (um)
 set framer_band        30.0
 
+# Height of the band under it that holds the gates forming io_reg's data
+# bits and their selects (um)
+set select_band        30.0
+
 # Gcells of the global route, from the die's origin (the router's own size),
 # and the least share of an edge pin's gcell outside its slice
 set gcell_pitch         0.57
@@ -51,17 +55,24 @@ set remove_delay_buffers 1
 set cts_hold_repair   0
 
 # Trunk (flow/enc_top/cts.tcl): a buffer every trunk_pitch um, and io_reg's
-# region io_lead ps ahead of the common target. The framer's paths into
-# io_reg carry the word selects and bind harder than the serializer's pins:
-# at top 14's clock tree, with io_reg at the target, the pins had +9.7 ps
-# and the framer's paths -273.9 ps (SS, placement parasitics), so io_reg is
-# not held ahead. A partition's registers come partition_latency ps after
-# its clock pin at SS: the mean insertion of enc_slice and enc_term in their
-# own clock checks (runs: clock tree of each partition).
+# region io_lead ps ahead of the common target (behind it if below zero).
+# The framer's inputs count from the register at the mean arrival, with no
+# common-path credit, and bind harder than the serializer's pins. At top
+# 17's clock tree (SS, placement parasitics, clock wires taken as M5, as
+# the tree stage takes them) the framer's paths into io_reg missed by up to
+# 159.3 ps, while the top's registers had an insertion of 423 to 471 ps
+# from the word_clk pin and the partitions' pins plus their own trees about
+# 484 to 504 ps; with the platform's clock wire the pins had 111.1 ps to
+# spare. io_reg's region is therefore held behind the target.
+# A partition's registers come partition_latency ps after its clock pin,
+# in the same late arrival at SS by which the regions are measured: the
+# mean insertion of enc_slice and enc_term in their own clock checks (slice
+# 9: 185.1 ps, term 11: 240.2 ps, the midpoints of early and late) with
+# the SDC's 5% late derate.
 set trunk_pitch      100.0
-set io_lead            0.0
+set io_lead          -40.0
 set trunk_passes      6
-set partition_latency {enc_slice 185 enc_term 234}
+set partition_latency {enc_slice 194 enc_term 252}
 
 # Buffer chains on test_mode toward sinks further than this from its pin (um)
 set port_buffer_reach 80
