@@ -236,11 +236,13 @@ puts [format "%d data gates moved under their framer pins into %.1f %.1f %.1f %.
 # buffers and moves to the centre of its loads, gates nearest the word
 # gates first. In top 17 the parity bits' selects stood 140 um east of the
 # strip, beside the schedule registers that feed them, and fr_sof went
-# there and back (-159.3 ps at SS at its clock tree). Of the registers only
-# the copies of the registered fr_sof move, whose input is the framer pin;
-# the copies of the schedule stay near the schedule, since a register's
-# output has the whole cycle and the framer's inputs only what their input
-# delay leaves.
+# there and back (-159.3 ps at SS at its clock tree). No register moves: a
+# register's output has the whole cycle, and the framer's inputs only what
+# their input delay leaves, so a register fed from the framer pins stays by
+# the gate that feeds it. In top 18 the copies of the registered fr_sof
+# moved to the selects under the framer pins, 160 um from the gate that
+# forms their input (fr_sof and the core reset), which also feeds the
+# parity groups' copies in the band, and missed by 159.1 ps.
 set moved {}
 foreach inst [concat $data_gates $strip_gates $pin_registers $capture_registers] {
     dict set moved [$inst getName] 1
@@ -296,8 +298,7 @@ for {set depth 0} {$depth < 3} {incr depth} {
             set driver [driver_of $net]
             if {$driver eq "" || [dict exists $moved [$driver getName]]} continue
             set master [$driver getMaster]
-            if {[$master isBlock] || ![string match u_input/* [$driver getName]]
-                || ([is_flop $master] && ![string match *frame_keep* [$driver getName]])} continue
+            if {[$master isBlock] || ![string match u_input/* [$driver getName]] || [is_flop $master]} continue
             lappend next $driver
         }
     }
@@ -322,21 +323,30 @@ for {set depth 0} {$depth < 3} {incr depth} {
     foreach inst $next {
         dict set moved [$inst getName] 1
     }
+    # A cell that feeds both the band under the framer pins and the strip
+    # stands at the centre of its loads in the band, so that the framer
+    # signal's path to the nearer loads stays short and the strip's loads
+    # get one wire: in top 18 the gate that forms the registered fr_sof
+    # stood between its eight loads under the pins and its two in the
+    # strip, and those under the pins missed by 159.1 ps.
     foreach inst $next {
-        set x 0
-        set y 0
-        set count 0
+        set all {}
+        set north {}
         foreach net [signal_nets $inst outputs] {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
-                lassign [[$iterm getInst] getLocation] lx ly
-                incr x $lx
-                incr y $ly
-                incr count
+                set point [[$iterm getInst] getLocation]
+                lappend all $point
+                if {[lindex $point 1] >= [dbu [lindex $select_box 1]] - [dbu $select_band]} {
+                    lappend north $point
+                }
             }
         }
-        if {$count} {
-            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+        set points [expr {[llength $north] ? $north : $all}]
+        if {[llength $points]} {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            $inst setLocation $x $y
         }
     }
     lappend pulled {*}$next
