@@ -61,6 +61,10 @@ term 11   enc_term       ECO, GDS, sign-off    8,448    9,775    1,722   53.3  +
 top 14    enc_top        global route: stopped 17,714   23,915   4,477   61.9  -274.4    -119,276   n/r           n/r      n/a   n/r    enc_top_cts_2.rst
 top 15    enc_top        clock tree            17,714   23,362   4,430   61.8  -252.4    -116,803   n/r           1,668    n/a   653    enc_top_cts_2.rst
 top 16    enc_top        clock tree: trial     17,714   24,233   4,675   62.1  -267.9    -116,068   n/r           3,172    n/a   448    enc_top_cts_2.rst
+top 17    enc_top        global route: stopped 17,714   26,326   4,668   62.0  -188.3    -91,713    n/r           362      n/a   6,251  enc_top_cts_3.rst
+top 18    enc_top        global route: stopped 17,714   26,377   4,678   62.1  -232.2    -69,744    n/r           441      n/a   6,168  enc_top_cts_3.rst
+top 19    enc_top        clock tree: trial     17,714   26,377   4,678   62.1  -232.4    -69,819    n/r           n/r      n/a   572    enc_top_cts_3.rst
+top 20    enc_top        clock tree            17,714   26,380   4,679   62.1  -153.1    -50,382    n/r           1,231    n/a   593    enc_top_cts_3.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -94,4 +98,10 @@ is term 10's detailed route through the ECO again, and its Time is that ECO's.
 Tops 14 to 16 are built on the RTL with the serializer pin registers (commit 1cc88cf) and the clock
 trunk; their WNS and TNS are the clock tree stage's, whose hold is left to the global route, so
 their hold is not given. The Overflow of tops 15 and 16 is that of a bounded global route probe
-(five congestion iterations). Top 16 was a trial and is not kept.
+(five congestion iterations). Top 16 was a trial and is not kept. Tops 17 to 20 place the gates of
+``io_reg``'s word and their selects after global placement; their placed cells include the 1,683 to 1,693
+buffers that the placement hook takes off their nets, which the clock tree stage deletes. Their WNS
+and TNS are the clock tree stage's with the platform's clock wire estimate. The Overflow of tops 17
+and 18 is that of their global route stages after 30 iterations, which stopped with it (GRT-0116),
+and their Time that stage's; top 20's Overflow is a bounded probe's and its Time the clock tree stage's. Top 19 was a
+trial and is not kept.
