@@ -65,6 +65,7 @@ top 17    enc_top        global route: stopped 17,714   26,326   4,668   62.0  -
 top 18    enc_top        global route: stopped 17,714   26,377   4,678   62.1  -232.2    -69,744    n/r           441      n/a   6,168  enc_top_cts_3.rst
 top 19    enc_top        clock tree: trial     17,714   26,377   4,678   62.1  -232.4    -69,819    n/r           n/r      n/a   572    enc_top_cts_3.rst
 top 20    enc_top        clock tree            17,714   26,380   4,679   62.1  -153.1    -50,382    n/r           1,231    n/a   593    enc_top_cts_3.rst
+top 21    enc_top        clock tree            17,714   26,126   4,635   62.0  -133.6    -35,965    n/r           1,227    n/a   689    enc_top_cts_3.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -98,10 +99,10 @@ is term 10's detailed route through the ECO again, and its Time is that ECO's.
 Tops 14 to 16 are built on the RTL with the serializer pin registers (commit 1cc88cf) and the clock
 trunk; their WNS and TNS are the clock tree stage's, whose hold is left to the global route, so
 their hold is not given. The Overflow of tops 15 and 16 is that of a bounded global route probe
-(five congestion iterations). Top 16 was a trial and is not kept. Tops 17 to 20 place the gates of
+(five congestion iterations). Top 16 was a trial and is not kept. Tops 17 to 21 place the gates of
 ``io_reg``'s word and their selects after global placement; their placed cells include the 1,683 to 1,693
 buffers that the placement hook takes off their nets, which the clock tree stage deletes. Their WNS
 and TNS are the clock tree stage's with the platform's clock wire estimate. The Overflow of tops 17
 and 18 is that of their global route stages after 30 iterations, which stopped with it (GRT-0116),
-and their Time that stage's; top 20's Overflow is a bounded probe's and its Time the clock tree stage's. Top 19 was a
+and their Time that stage's; the Overflow of tops 20 and 21 is a bounded probe's and their Time the clock tree stage's. Top 19 was a
 trial and is not kept.

@@ -1,5 +1,5 @@
 ===============================================
-enc_top: word gates and selects (tops 17 to 20)
+enc_top: word gates and selects (tops 17 to 21)
 ===============================================
 
 Tops 14 to 16 (``runs/enc_top_cts_2.rst``) left two causes open at the top: the gap of about 16 um
@@ -159,13 +159,44 @@ serializer's pins have +50.7 ps (``tx_data[367]``).
 The same bounded probe on top 20 (4 threads) left 1,231 gcell edges of overflow: 14 in the gap, 791 at
 the slices' west edges and 417 over the stack, as in top 17.
 
+Top 21
+======
+
+Top 21 moves each data bit's gate into the band's east part, above the strip (x 45.0 to 59.3 um), in
+the order of its framer pin, so that its wire to ``io_reg`` runs straight down the column (top 20: under
+its own pin, over the column's whole width, with jogs of up to 45 um), at 12 threads. Placement:
+26,126 cells with 1,693 floating buffers, 62.0% of the core. At the clock tree: target 802.4 ps,
+``io_reg``'s region +32.9 ps from it; the stage's figures -133.6 ps and -35,965 ps. After the stage's
+setup repair (M5)::
+
+        1    -88.6  fr_sof -> u_input/io_valid_n$_SDFF_PN1_/D
+        5    -77.5  fr_sof -> u_input/data_group[*].frame_keep$_DFF_P_/D
+      359    -75.9  fr_sof -> io_reg data
+        3    -61.3  u_input/window_group[*].term_bits.insert_keep$_DFF_P_ -> u_window/sram[*].u_sram/u_ram/wd_in[*]
+       34    -40.1  fr_valid -> io_reg data
+        4    -38.9  u_input/window_reg[*]$_DFF_P_ -> u_window/sram[*].u_sram/u_ram/wd_in[*]
+       19    -30.2  fr_sof -> io_reg parity
+
+445 endpoints miss, -13,695 ps in all, and the serializer's pins have +54.2 ps. The bounded probe (8
+threads) left 1,227 gcell edges of overflow (M3 700, M6 257, M5 117, M2 76, M4 64, M7 13): 399
+horizontal ones at the slices' west edges, half of top 20's 791, 11 in the gap, and 788 vertical ones
+over the stack, against 417 in top 20, in twelve gcell columns at x 180 to 208 um from y 60 to 150 um,
+each about one track over its capacity of 4 to 8 in every row there. Their nets are window bus nets,
+``u_input`` nets, a trunk branch and ``win_valid``, crossing slices 0 and 1 on M7; which ``u_input``
+nets they are, and why they rose, was not traced.
+
+A second ``repair_timing -setup`` on top 20's clock tree in a scratch session (6 threads, M5) took the
+worst from -102.9 to -97.6 ps and the sum from -24,443 to -20,746 ps: it resized 604 cells and left the
+data bits' four BUFx3 repeaters (194 ps) and the AOI22x1 that drives them (124 ps of slew) as they
+were, so the rest needs another placement of those wires, not more repair.
+
 Open
 ====
 
-- The framer's paths into ``io_reg``, ``io_valid_n`` and ``frame_keep`` still miss by up to 102.9 ps at
-  the clock tree (top 20): the select nets carry chains of the design repair's buffers in series, the
-  long wires to ``io_reg`` BUFx3 repeaters, and the framer's reference register is clocked late
-  against ``io_reg``'s early capture with no common-path credit.
+- The framer's paths into ``io_reg``, ``io_valid_n`` and ``frame_keep`` still miss by up to 88.6 ps at
+  the clock tree (top 21): the select nets carry chains of the design repair's buffers in series, the
+  long wires to ``io_reg`` BUFx3 repeaters behind an AOI22x1, and the framer's reference register is
+  clocked late against ``io_reg``'s early capture with no common-path credit.
 - On top 20's placement 1,411 nets with a pin between y 80 and 180 um cross the line x = 58 um, just
   west of the slices' edge: 256 of them driven by the design repair's wire buffers of ``u_input``
   (the long wires from the data gates, which stand under their framer pins at x 0 to 60 um, down to
@@ -176,6 +207,7 @@ Open
   limit; the top's own registers start about 50 ps before the partitions' earliest.
 - The global route overflows at the partitions' edges (tops 17 and 18: 362 and 441 gcell edges after
   30 iterations), where the router spills from the column and the east channel into gcells of no
-  horizontal capacity over the partitions.
+  horizontal capacity over the partitions, and over the stack on M7 (top 21's probe: 788 vertical
+  gcell edges at x 180 to 208 um).
 - No top of this record has been routed in detail; the project's clock check and sign-off have not
   judged these trees.

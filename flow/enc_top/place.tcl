@@ -202,10 +202,27 @@ hold_in_box framer_capture $capture_registers {*}$framer_box
 # The gate that forms each pin register's bit drives only that register.
 # A data bit's gate, which takes the framer bit, the termination hold bit
 # and two selects (top 15: 757 nets between the strip and the column north
-# of the gap, and overflow there), moves under the framer capture band,
-# below its framer pin. The gate of a parity bit, whose inputs come from
-# the slices' west edges across the gap either way, and that of every
-# other pin register join their registers.
+# of the gap, and overflow there), moves into the band under the framer
+# capture band. The gate of a parity bit, whose inputs come from the
+# slices' west edges across the gap either way, and that of every other
+# pin register join their registers.
+#
+# The data gates stand in the band's east part, above the strip, in the
+# order of their framer pins, so that each bit's wire runs straight down
+# the column to io_reg: under their own pins, spread over the column's
+# width, the wires of top 20 jogged up to 45 um east on their way, and 256
+# of the column's wire buffers stood across the line 2 um west of the
+# slices between y 80 and 180 um, where the global route spilled over the
+# slices' edges.
+set word_box [list [lindex $strip 0] [lindex $select_box 1] [lindex $select_box 2] [lindex $select_box 3]]
+set framer_x0 1e9
+set framer_x1 -1e9
+foreach bterm [[block] getBTerms] {
+    if {[string match fr_data* [$bterm getName]]} {
+        set framer_x0 [expr {min($framer_x0, [microns [[$bterm getBBox] xMin]])}]
+        set framer_x1 [expr {max($framer_x1, [microns [[$bterm getBBox] xMax]])}]
+    }
+}
 set data_gates {}
 set strip_gates {}
 foreach inst $pin_registers {
@@ -224,11 +241,13 @@ foreach inst $pin_registers {
     }
     set pin_box [$pin getBBox]
     lassign [$gate getLocation] x y
-    move_into_box $gate [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns $y] {*}$select_box
+    lassign $word_box x0 y0 x1 y1
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    move_into_box $gate [expr {$x0 + ($x1 - $x0) * ($pin_x - $framer_x0) / ($framer_x1 - $framer_x0)}] [microns $y] {*}$word_box
     lappend data_gates $gate
 }
 puts "[llength $strip_gates] gates moved beside their pin registers in the strip"
-puts [format "%d data gates moved under their framer pins into %.1f %.1f %.1f %.1f" [llength $data_gates] {*}$select_box]
+puts [format "%d data gates moved below the framer pins into %.1f %.1f %.1f %.1f" [llength $data_gates] {*}$word_box]
 
 # The selects of these gates: the logic that drives their inputs, other
 # than the framer bits, the termination hold register and the parity
