@@ -66,6 +66,12 @@ top 18    enc_top        global route: stopped 17,714   26,377   4,678   62.1  -
 top 19    enc_top        clock tree: trial     17,714   26,377   4,678   62.1  -232.4    -69,819    n/r           n/r      n/a   572    enc_top_cts_3.rst
 top 20    enc_top        clock tree            17,714   26,380   4,679   62.1  -153.1    -50,382    n/r           1,231    n/a   593    enc_top_cts_3.rst
 top 21    enc_top        clock tree            17,714   26,126   4,635   62.0  -133.6    -35,965    n/r           1,227    n/a   689    enc_top_cts_3.rst
+top 22    enc_top        clock tree            17,714   26,574   4,525   61.9  -172.0    -41,498    n/r           2,155    n/a   569    enc_top_cts_4.rst
+top 23    enc_top        clock tree: trial     17,714   26,961   4,646   62.0  -113.3    -38,686    n/r           2,159    n/a   588    enc_top_cts_4.rst
+top 24    enc_top        clock tree            17,714   25,966   4,423   61.8  -289.5    -147,821   n/r           776      n/a   636    enc_top_cts_4.rst
+top 25    enc_top        clock tree            17,714   25,665   4,532   61.9  -286.6    -144,862   n/r           651      n/a   590    enc_top_cts_4.rst
+top 26    enc_top        clock tree: trial     17,714   26,026   4,531   61.9  -138.7    -32,607    n/r           570      n/a   537    enc_top_cts_4.rst
+top 27    enc_top        clock tree            17,714   26,022   4,531   61.9  -99.6     -28,162    n/r           636      n/a   n/r    enc_top_cts_4.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is

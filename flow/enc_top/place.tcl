@@ -6,15 +6,18 @@
 # of its status outputs, are moved into the strip beside its east edge,
 # south of SRAM 0, each at the height of its pin, so that every pin is
 # driven over a short wire from a register launched early in the tree. The
-# framer's plain capture registers (the window copy and the error events)
-# are moved under the framer pins: placed by timing alone in top 12r,
-# window_reg sat between the pins and the SRAMs and its inputs missed by
-# 80.9 ps at SS. The gates that form the data bits of io_reg, and the
-# selects that feed them, are moved into a band under the framer's capture
-# band, so that one net a bit crosses the gap between the serializer and
-# slice 0. Detailed placement then legalizes every cell where it stands.
-# A region in the database stopped global placement (GPL-0304), so the
-# cells are moved after it instead.
+# window copy is moved into a band in the column above the channel between
+# slices 0 and 1, each bit under its framer pin: placed by timing alone in
+# top 12r, window_reg sat between the pins and the SRAMs and its inputs
+# missed by 80.9 ps at SS. The gates that form the data bits of io_reg, and
+# the selects that feed them, are moved into a band 30 um under the framer
+# pins, so that one net a bit crosses the gap between the serializer and
+# slice 0, and the selects get trees of their own. The framer's other
+# registers follow their loads where those stand in the column, and the
+# termination hold bits are given their own way to the band. Detailed
+# placement then legalizes every cell where it stands. A region in the
+# database stopped global placement (GPL-0304), so the cells are moved
+# after it instead.
 
 proc placement_buffer {inst} {
     expr {[string match BUF* [[$inst getMaster] getName]] && ![string match input* [$inst getName]]
@@ -100,6 +103,24 @@ proc driver_of {net} {
     return ""
 }
 
+# The places (dbu) of the loads of an instance's outputs, scan inputs
+# aside, and their centre
+proc load_points {inst} {
+    set points {}
+    foreach net [signal_nets $inst outputs] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            lappend points [[$iterm getInst] getLocation]
+        }
+    }
+    return $points
+}
+proc centre {points} {
+    set count [llength $points]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+         [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+}
+
 # Moves an instance to x, y clamped into a box (um); its y is that of the
 # serializer pin that its output drives, where there is one.
 proc move_into_box {inst x y x0 y0 x1 y1} {
@@ -152,15 +173,29 @@ foreach inst [[block] getInsts] {
 }
 set strip [list [expr {[microns [$box xMax]] + $serdes_halo}] [microns [$box yMin]] \
                [expr {$sram_west - $macro_halo}] [microns [$box yMax]]]
-set framer_box [list [microns [$core xMin]] [expr {[microns [$core yMax]] - $framer_band}] \
-                    [expr {$stack_west - $macro_halo}] [microns [$core yMax]]]
 set select_box [list [microns [$core xMin]] [expr {[microns [$core yMax]] - $framer_band - $select_band}] \
                     [expr {$stack_west - $macro_halo}] [expr {[microns [$core yMax]] - $framer_band}]]
 
+# The window copy stands in the column above the channel between slices 0
+# and 1, through which its bits leave east for the window SRAMs: under the
+# framer pins (top 21) its inputs had 179.7 ps to spare and its paths to
+# the SRAMs missed by 38.9 ps at SS, at its clock tree.
+set slice_rows {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "enc_slice"} {
+        lappend slice_rows [list [microns [[$inst getBBox] yMin]] [microns [[$inst getBBox] yMax]]]
+    }
+}
+set slice_rows [lsort -real -index 0 $slice_rows]
+set window_y0 [expr {[lindex $slice_rows 1 0] + 1.0}]
+set window_box [list [microns [$core xMin]] $window_y0 [expr {$stack_west - $macro_halo}] [expr {$window_y0 + $window_band}]]
+
 set pin_registers [matching_insts {u_input/io_reg* u_input/io_valid_n* u_input/io_sof_n* serdes_lane_en_n*
     serdes_prbs_en_n* u_clk_rst/u_lock_sync/stage1_q* u_axi_regs/ready_q* u_axi_regs/fault_q*}]
-set capture_registers [matching_insts {u_input/window_reg* u_input/event_valid* u_input/event_sof*
-    u_input/term_sof*}]
+# The framer's other plain captures (the error events' and the
+# termination's copies of fr_sof and fr_valid) are merged by synthesis
+# into the window groups' keep registers, which stay by their loads.
+set window_registers [matching_insts {u_input/window_reg*}]
 
 # ---------------------------------------------------------------------------
 # Stale buffers
@@ -170,7 +205,7 @@ set capture_registers [matching_insts {u_input/window_reg* u_input/event_valid* 
 # selects, before anything moves, so that each pin register's output net
 # reaches its serializer pin directly.
 set nets {}
-foreach inst [concat $pin_registers $capture_registers] {
+foreach inst [concat $pin_registers $window_registers] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "D"} {
@@ -193,7 +228,30 @@ puts "[bypass_buffers $nets] placement buffers taken off the held registers' net
 # ---------------------------------------------------------------------------
 
 hold_in_box serdes_pins $pin_registers {*}$strip
-hold_in_box framer_capture $capture_registers {*}$framer_box
+
+# The span of the framer's data pins along the north edge
+set framer_x0 1e9
+set framer_x1 -1e9
+foreach bterm [[block] getBTerms] {
+    if {[string match fr_data* [$bterm getName]]} {
+        set framer_x0 [expr {min($framer_x0, [microns [[$bterm getBBox] xMin]])}]
+        set framer_x1 [expr {max($framer_x1, [microns [[$bterm getBBox] xMax]])}]
+    }
+}
+
+# Each bit of the window copy under its framer pin, spread over the band's
+# height
+lassign $window_box wx0 wy0 wx1 wy1
+foreach inst $window_registers {
+    if {![regexp {\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> bit]} {
+        error "window copy register without a bit: [$inst getName]"
+    }
+    set pin_box [[[block] findBTerm "fr_data\[$bit\]"] getBBox]
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    move_into_box $inst [expr {$wx0 + ($wx1 - $wx0) * ($pin_x - $framer_x0) / ($framer_x1 - $framer_x0)}] \
+        [expr {$wy0 + 1.0 + 2.8 * ($bit % 10)}] {*}$window_box
+}
+puts [format "window_copy: %d cells moved into %.1f %.1f %.1f %.1f" [llength $window_registers] {*}$window_box]
 
 # ---------------------------------------------------------------------------
 # Word gates
@@ -215,14 +273,6 @@ hold_in_box framer_capture $capture_registers {*}$framer_box
 # slices between y 80 and 180 um, where the global route spilled over the
 # slices' edges.
 set word_box [list [lindex $strip 0] [lindex $select_box 1] [lindex $select_box 2] [lindex $select_box 3]]
-set framer_x0 1e9
-set framer_x1 -1e9
-foreach bterm [[block] getBTerms] {
-    if {[string match fr_data* [$bterm getName]]} {
-        set framer_x0 [expr {min($framer_x0, [microns [[$bterm getBBox] xMin]])}]
-        set framer_x1 [expr {max($framer_x1, [microns [[$bterm getBBox] xMax]])}]
-    }
-}
 set data_gates {}
 set strip_gates {}
 foreach inst $pin_registers {
@@ -263,7 +313,7 @@ puts [format "%d data gates moved below the framer pins into %.1f %.1f %.1f %.1f
 # forms their input (fr_sof and the core reset), which also feeds the
 # parity groups' copies in the band, and missed by 159.1 ps.
 set moved {}
-foreach inst [concat $data_gates $strip_gates $pin_registers $capture_registers] {
+foreach inst [concat $data_gates $strip_gates $pin_registers $window_registers] {
     dict set moved [$inst getName] 1
 }
 # A net's buffers go only if every load behind them has moved: the global
@@ -349,26 +399,269 @@ for {set depth 0} {$depth < 3} {incr depth} {
     # stood between its eight loads under the pins and its two in the
     # strip, and those under the pins missed by 159.1 ps.
     foreach inst $next {
-        set all {}
+        set all [load_points $inst]
         set north {}
-        foreach net [signal_nets $inst outputs] {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set point [[$iterm getInst] getLocation]
-                lappend all $point
-                if {[lindex $point 1] >= [dbu [lindex $select_box 1]] - [dbu $select_band]} {
-                    lappend north $point
-                }
+        foreach point $all {
+            if {[lindex $point 1] >= [dbu [lindex $select_box 1]] - [dbu $select_band]} {
+                lappend north $point
             }
         }
         set points [expr {[llength $north] ? $north : $all}]
         if {[llength $points]} {
-            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-            $inst setLocation $x $y
+            $inst setLocation {*}[centre $points]
         }
     }
     lappend pulled {*}$next
     set level_insts $next
 }
 puts "[llength $pulled] select cells moved to the centre of their loads, $select_buffers buffers taken off their nets"
+
+# ---------------------------------------------------------------------------
+# Select trees
+# ---------------------------------------------------------------------------
+
+# Each group's data and termination selects drive 64 data gates. The design
+# repair buffered them as chains, each buffer driving ten gates and the
+# next buffer (top 21: three BUFx6f in series, 97 ps of fr_sof's 477 ps to
+# io_reg at SS). Each such net gets one level of buffers instead, one for
+# every 16 of its gates, at their centre.
+set tree_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]]
+set data_gate_names {}
+foreach gate $data_gates {
+    dict set data_gate_names [$gate getName] 1
+}
+set select_nets {}
+foreach gate $data_gates {
+    foreach net [signal_nets $gate inputs] {
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [dict exists $data_gate_names [[$iterm getInst] getName]]} {
+                incr count
+            }
+        }
+        if {$count >= 16} {
+            dict set select_nets [$net getName] $net
+        }
+    }
+}
+set tree_buffers 0
+dict for {name net} $select_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [dict exists $data_gate_names [[$iterm getInst] getName]]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $y $x $iterm]
+        }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 16} {
+        set cluster [lrange $loads $first [expr {$first + 15}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / [llength $cluster]}]
+        set buffer [odb::dbInst_create [block] $tree_master select_tree_$tree_buffers]
+        set output [odb::dbNet_create [block] select_tree_net_$tree_buffers]
+        incr tree_buffers
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach load $cluster {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+}
+puts "select trees: $tree_buffers buffers on [dict size $select_nets] select nets of the data gates"
+
+# ---------------------------------------------------------------------------
+# Framer select registers
+# ---------------------------------------------------------------------------
+
+# The other registers that fr_sof or fr_valid reach through logic (the
+# keep registers of the data, parity and window groups, the schedule's
+# word start and the window's word valid) move to their loads if those
+# stand in the column, and the logic between the pins and them that global
+# placement left east of the column follows its loads, deepest first. In top 21 fr_sof ran down
+# the column to an OA21 and an AND2 at x 198 and 270 um, beside the
+# schedule registers that feed their other inputs, and back to io_valid_n
+# and to the data groups' frame_keep under the framer pins (-88.6 and
+# -77.5 ps at SS at the clock tree). The registers' other inputs have the
+# whole cycle.
+set cone_front {}
+foreach port {fr_sof fr_valid} {
+    lappend cone_front [[[block] findBTerm $port] getNet]
+}
+set cone_seen {}
+set cone_cells {}
+set cone_registers {}
+for {set depth 0} {$depth < 16 && [llength $cone_front]} {incr depth} {
+    set next {}
+    foreach net $cone_front {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [dict exists $cone_seen [$inst getName]]} continue
+            dict set cone_seen [$inst getName] 1
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] ni {SI SE CLK} && ![dict exists $moved [$inst getName]]} {
+                    lappend cone_registers $inst
+                }
+                continue
+            }
+            lappend cone_cells [list $depth $inst]
+            lappend next {*}[signal_nets $inst outputs]
+        }
+    }
+    set cone_front $next
+}
+# A register moves if a third or more of its loads stand in the column, to
+# the centre of those: the data groups' frame_keep to the band, the parity
+# groups' to the strip. Its input from the framer has what the input delay
+# leaves, its output the whole cycle. In top 22, which moved all 28 under
+# the framer pins, the schedule's word start and the window groups' keeps,
+# whose loads all stand south of the stack, then missed by up to 74.0 ps;
+# in top 26, which moved only those whose loads stand north of the stack
+# on the whole, the gate that forms frame_keep's input stood between the
+# band and the parity groups' copies, 120 um east of the strip, and the
+# data groups' copies missed by 58.9 ps.
+set framer_registers {}
+foreach inst $cone_registers {
+    set all [load_points $inst]
+    set column {}
+    foreach point $all {
+        if {[lindex $point 0] < [dbu $stack_west]} {
+            lappend column $point
+        }
+    }
+    if {![llength $column] || 3 * [llength $column] < [llength $all]} continue
+    $inst setLocation {*}[centre $column]
+    dict set moved [$inst getName] 1
+    lappend framer_registers $inst
+}
+set far_cells {}
+foreach entry [lsort -integer -decreasing -index 0 $cone_cells] {
+    set inst [lindex $entry 1]
+    lassign [$inst getLocation] x y
+    # Buffers are not moved: the placement buffers are taken off below, and
+    # the port buffers stay at their pins (in top 24 fr_sof's moved to the
+    # centre of its loads, 60 um from its pin, and its path to io_reg lost
+    # 170 ps).
+    if {[microns $x] > $stack_west && ![string match BUF* [[$inst getMaster] getName]]} {
+        lappend far_cells $inst
+        dict set moved [$inst getName] 1
+    }
+}
+set nets {}
+foreach inst [concat $framer_registers $far_cells] {
+    foreach net [signal_nets $inst] {
+        set net [tree_root $net]
+        set own 1
+        foreach load [leaf_loads $net] {
+            if {![dict exists $moved [$load getName]]} {
+                set own 0
+                break
+            }
+        }
+        if {$own} {
+            lappend nets $net
+        }
+    }
+}
+set framer_buffers [bypass_buffers [lsort -unique $nets]]
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst $far_cells {
+        set points [load_points $inst]
+        if {[llength $points]} {
+            $inst setLocation {*}[centre $points]
+        }
+    }
+}
+puts "framer selects: [llength $framer_registers] of [llength $cone_registers] registers to their loads in the column, [llength $far_cells] cells of their logic from east of the column to their loads, $framer_buffers buffers taken off"
+
+# ---------------------------------------------------------------------------
+# Corridor of the termination hold bits
+# ---------------------------------------------------------------------------
+
+# Two word-wide flows meet at the mouth of the channel between slices 0
+# and 1: the window copy's bits, from the column east to their gates above
+# the window SRAMs, and the termination hold bits, from their registers in
+# that channel west to their data gates in the band (top 25: 415 of the
+# 641 gcell edges of overflow in a bounded probe lay at that mouth and at
+# slice 0's west edge). The hold bits are given a way of their own: a
+# buffer in the channel between slices 1 and 2, or between slices 2 and 3
+# in turn, straight above the register, and one in the column at that
+# channel's mouth, so that each wire runs straight up across the slices on
+# M7, west along the channel and up the column to the band. Only those of
+# the register's loads that stand in the column above that channel move to
+# the buffers. The window copy was given such a way too, along the channel
+# between slices 0 and 1 and down across slice 0 (tops 22 and 24): its
+# paths to the SRAMs then missed by up to 207.7 ps and the probes' overflow
+# did not fall (2,155 and 776), so it keeps the direct way.
+set corridor_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]]
+set slices $slice_rows
+set channel01 [list [lindex $slices 0 1] [lindex $slices 1 0]]
+set channel12 [list [lindex $slices 1 1] [lindex $slices 2 0]]
+set channel23 [list [lindex $slices 2 1] [lindex $slices 3 0]]
+set column_x0 [expr {[microns [$core xMin]] + 1.0}]
+set column_x1 [expr {$stack_west - $macro_halo - 1.0}]
+
+# Moves the loads given to a chain of new buffers at the points given (um),
+# the first driven by the net.
+set corridor_count 0
+proc corridor_chain {net loads points} {
+    global corridor_master corridor_count
+    set input $net
+    foreach point $points {
+        set buffer [odb::dbInst_create [block] $corridor_master corridor_buf_$corridor_count]
+        set output [odb::dbNet_create [block] corridor_net_$corridor_count]
+        incr corridor_count
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
+        $buffer setPlacementStatus PLACED
+        set input $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+}
+# A row of a channel, by index
+proc channel_y {channel index} {
+    lassign $channel y0 y1
+    set rows [expr {int(($y1 - $y0 - 1.0) / 0.27)}]
+    return [expr {$y0 + 0.5 + 0.27 * ($index % $rows)}]
+}
+
+set hold_flows {}
+foreach inst [matching_insts {u_input/term_hold*}] {
+    lassign [$inst getLocation] rx ry
+    set rx [microns $rx]
+    set ry [microns $ry]
+    if {$rx < $stack_west || $ry < [lindex $channel01 0] || $ry > [lindex $channel01 1]} continue
+    foreach net [signal_nets $inst outputs] {
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            lassign [$iterm getAvgXY] found x y
+            if {[microns $x] < $stack_west && [microns $y] > [lindex $channel12 1]} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far]} {
+            lappend hold_flows [list $rx $net $far]
+        }
+    }
+}
+set index 0
+foreach flow [lsort -real -index 0 $hold_flows] {
+    lassign $flow rx net far
+    set channel [expr {$index % 2 ? $channel23 : $channel12}]
+    set column [expr {$column_x0 + ($column_x1 - $column_x0) * (($index / 2) % 64) / 64.0}]
+    corridor_chain $net $far [list [list $rx [channel_y $channel [expr {$index / 2}]]] \
+                                  [list $column [channel_y $channel [expr {$index / 128}]]]]
+    incr index
+}
+puts "corridor: $corridor_count buffers on $index termination hold nets"

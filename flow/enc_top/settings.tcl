@@ -10,13 +10,18 @@ set min_broadcast_band 12.0
 set macro_halo          1.0
 set snap_margin         0.1
 
-# Height of the band under the framer pins that holds their capture
-# registers (um)
+# Height of the band under the framer pins, above the data gates' band,
+# which the hook leaves to global placement (um); the window copy stood
+# there up to top 21
 set framer_band        30.0
 
 # Height of the band under it that holds the gates forming io_reg's data
 # bits and their selects (um)
 set select_band        30.0
+
+# Height of the band in the column, above the channel between slices 0 and
+# 1, that holds the window copy (um)
+set window_band        30.0
 
 # Gcells of the global route, from the die's origin (the router's own size),
 # and the least share of an edge pin's gcell outside its slice

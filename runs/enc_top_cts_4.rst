@@ -1,0 +1,135 @@
+==================================================================
+enc_top: window copy, framer selects and hold corridor (tops 22 to 27)
+==================================================================
+
+Top 21 (``runs/enc_top_cts_3.rst``) left two causes open: 788 gcell edges of overflow over the stack
+at x 120 to 215 um and 399 at the slices' west edges in a bounded global route probe, whose ``u_input``
+nets were not traced, and the framer's paths into ``io_reg``, ``io_valid_n`` and ``frame_keep``
+(-88.6 ps at SS at the clock tree). These runs trace both and change the placement hook
+(``flow/enc_top/place.tcl``) and its settings, on the netlist of tops 14 to 21 (RTL of commit
+1cc88cf) and the partition views of slice 9 with its ECO and term 11. Tops 22, 24 and 25 were built
+with ``make -f flow/level.mk LEVEL=enc_top BUILD_DIR=build/enc_topN cts`` at 6 threads; tops 23, 26
+and 27 run the placement stage's script from top 22's global placement (``5_place.global.odb``, which
+the hook writes before it moves anything, from the same synthesis, floorplan and scan stages), so
+that only the hook and what follows it changed, then the clock tree stage, at 6 or 8 threads. Timing
+is read at SS on placement parasitics after the clock tree stage's own repair, with propagated clocks
+and the clock wires estimated as M5, as in the earlier records. The bounded probe is ``global_route
+-congestion_iterations 5 -allow_congestion`` at 4 threads on the clock tree stage's database.
+
+What top 21's overflow was
+==========================
+
+Of the nets in top 21's probe report over the stack (x 170 to 215 um), beside window bus nets and a
+trunk branch, 53 were ``u_input`` nets between the design repair's wire buffers, which stood in the
+channels between slices 1 and 2 (x 110 to 141 um) and between slices 0 and 1 (x 158 to 195 um). Traced
+through those buffers, they were the window copy's bits, from ``window_reg`` under the framer pins
+(x 52 to 59 um, y 202 to 217 um) to their gates above the window SRAMs (x 207 to 251 um, y 61 to 68
+um), and the termination hold bits, from ``term_hold`` in the channel between slices 0 and 1 (x 96 to
+262 um) to their data gates in the band (x 47 um, y 175 to 183 um). The design repair had buffered
+both on straight lines from end to end, which legalization left in the channels, so the global route
+crossed slices 1 and 0 diagonally on M7, where the window bus already takes about half the tracks
+and the straps a fifth. Counted by where their pins stand, 491 ``u_input`` nets joined the channels
+on either side of slice 1 and 261 those on either side of slice 2.
+
+The framer paths: ``fr_sof`` ran from its pin down the column to an OA21 and an AND2 at x 198 and
+270 um, which global placement had put beside the schedule registers that feed their other inputs,
+and back west to ``io_valid_n`` and to the data groups' ``frame_keep``; the data bits' selects were
+chains of the design repair's buffers in series (three BUFx6f, 97 ps of the path's 477 ps).
+
+Runs
+====
+
+===== ========================================================================= ========= ========= ======= ==========
+Top   Hook (each row adds to or changes the one before)                         Stage WNS Stage TNS Probe   M5 worst
+                                                                                (ps)      (ps)      edges   (ps)
+===== ========================================================================= ========= ========= ======= ==========
+21    as committed in c0e4b0e                                                   -133.6    -35,965   1,227   -88.6
+22    window copy's and hold bits' nets buffered along channels; all 28 framer   -172.0    -41,497   2,155   -71.9
+      registers under the framer pins
+23    select trees                                                              -113.3    -38,686   2,159   -74.0
+24    window copy in the column above slices 0 and 1; window crossings spread    -289.5    -147,821  776     -223.5
+      over slice 0; hold bits through two channels; registers moved only if
+      their loads stand north of the stack
+25    top 24 without the window copy's and hold bits' corridors                 -286.6    -144,862  651     -222.3
+26    port buffers stay at their pins; hold bits' corridor again                -138.7    -32,607   570     -58.9
+27    framer registers to their loads in the column                             -99.6     -28,162   636     -28.8
+===== ========================================================================= ========= ========= ======= ==========
+
+Stage WNS and TNS are the clock tree stage's own figures (``6_1_cts.metrics``, platform clock
+wire); the last column is the worst endpoint with M5 clock wires.
+
+Top 22. The window copy's nets went down the column to the height of the channel between slices 0
+and 1, east along it to above their loads and down across slice 0, each with a BUFx4f at each turn;
+the hold bits' nets up across slice 1, west along the channel between slices 1 and 2 and up the
+column. The probe's overflow rose to 2,155: 1,176 gcell edges over slice 0 at x 200 to 260 um, where
+about 300 of the window nets crossed in 60 um since their loads' centres lie there, and 463 at the
+mouth of the channel between slices 1 and 2, which all 384 hold bits entered. With every register
+that ``fr_sof`` or ``fr_valid`` reach under the framer pins, ``io_valid_n`` and the data groups'
+``frame_keep`` passed, but the window groups' keep registers and the schedule's word start, whose
+loads all stand south of the stack, missed by up to 74.0 ps on their way back
+(``window_group[*].sof_keep`` to ``io_reg`` data -68.4 ps, 334 endpoints; to the SRAMs -67.6 ps), and
+the window copy's paths to the SRAMs by 71.9 ps.
+
+Top 23 gives each data and termination select net (8 and 6 nets of 64 data gates) one level of
+BUFx6f, one for every 16 gates at their centre: ``fr_sof`` to ``io_reg``'s data bits went from -43.2
+to -32.2 ps and the stage's worst from -172.0 to -113.3 ps.
+
+Top 24 moves the window copy into a 30 um band in the column above the channel between slices 0 and 1
+(``window_band``), each bit under its framer pin, spreads the window nets' crossings over slice 0 in
+bins of 20 um of at most 40 nets, and sends the hold bits through the channels between slices 1 and 2
+and between slices 2 and 3 in turn. The probe fell to 776 (211 at the mouth of the channel between
+slices 0 and 1, about 190 over slice 0 at x 220 to 260 um). Two faults of the hook spoiled its timing:
+the framer step had moved ``fr_sof``'s port buffer, which stood 1.3 um east of the column, to the centre
+of its loads 60 um from its pin (31.7 fF and 108.7 ps on the port: ``fr_sof`` to ``io_reg`` -223.5 ps),
+and the window corridor's first buffer stood at x 3.7 um, spread over the column's width, and drove
+the 292 um to the second alone (340.9 ps: the window copy's paths to the SRAMs -207.7 ps).
+
+Top 25 is top 24 without the corridors. The probe left 651 (641 in its report, 415 of them at the
+mouth of the channel between slices 0 and 1 and at slice 0's west edge: the window copy's bits east
+and the hold bits west); the window copy's paths to the SRAMs no longer miss at all. The port buffer
+fault is the same as top 24's.
+
+Top 26 leaves every buffer where it stands in the framer step and gives the hold bits their corridor
+again, through the two channels in turn. Placement: 26,026 cells, 61.9% of the core. At the clock tree
+(M5): 149 endpoints miss, -1,923 ps in all (top 21: 445, -13,695 ps)::
+
+        5    -58.9  fr_sof -> u_input/data_group[*].frame_keep$_DFF_P_/D
+      143    -36.0  fr_sof -> io_reg data
+        1     -3.4  fr_sof -> u_input/word_valid$_SDFF_PN0_/D
+
+The serializer's pins have +36.2 ps (``tx_data[444]``; top 21: +54.2 ps) and the framer inputs to
+``window_reg`` +113.2 ps (top 21: +179.7 ps under the pins). The probe left 570 gcell edges (M6 271,
+M3 111, M2 70, M5 58, M4 51, M7 9): 340 at the mouth of the channel between slices 0 and 1 and slice
+0's west edge (x 40 to 80 um, y 80 to 120 um) and 153 over slice 0 in three gcell columns (x 100, 180
+and 200 um). ``frame_keep``'s input gate stood between the band and the parity groups' copies, which
+had stayed 120 um east of the strip, since their loads stand in the strip, south of the stack.
+
+Top 27 moves a framer register to the centre of its loads in the column when a third or more of its
+loads stand there: the data groups' ``frame_keep`` to the band and the parity groups' to the strip
+(12 of the 28; the window groups' keeps, the schedule's word start and the window's word valid, whose
+loads stand south of the stack, stay). ``frame_keep``'s input gate then stands in the column (x 51 um,
+y 160 um) and the placement buffer behind it goes. This is the hook as committed with this record.
+Placement: 26,022 cells, 61.9% of the core. At the clock tree (M5): 86 endpoints miss, -993.7 ps in
+all::
+
+       86    -28.8  fr_sof -> io_reg data
+
+The serializer's pins have +38.1 ps (``tx_data[448]``) and the framer inputs to ``window_reg`` +107.1
+ps. The worst path, into ``io_reg[64]``, is ``fr_sof``'s input buffer, the select gates, one level of
+the select tree and the data gate, then the wire down the column to the strip.
+
+The probe left 636 gcell edges (M6 238, M3 166, M4 94, M2 73, M5 58, M7 7): 357 at the mouth of the
+channel between slices 0 and 1 and slice 0's west edge, and 204 vertical ones over slice 0 in four
+gcell columns (x 80, 100, 180 and 200 um), each one track over its capacity in every row: the window
+bus nets that cross slice 0 there on M7, six in a column whose strap leaves five tracks, with no
+horizontal layer over the slice to move aside on.
+
+Open
+====
+
+- The mouth of the channel between slices 0 and 1, which the window copy's 512 bits take east, and the
+  column beside the serializer hold most of the remaining overflow (top 27: 357 gcell edges in the
+  probe); the global route stage's own result on tops 26 and 27 is recorded below where it has ended.
+- ``fr_sof`` to ``io_reg``'s data bits misses by up to 28.8 ps at the clock tree (86 endpoints).
+- The trunk's skew across both levels has not been judged by the project's clock check, which needs a
+  routed top.
