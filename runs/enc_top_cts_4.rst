@@ -1,5 +1,5 @@
 ==================================================================
-enc_top: window copy, framer selects and hold corridor (tops 22 to 27)
+enc_top: window copy, framer selects and hold corridor (tops 22 to 29)
 ==================================================================
 
 Top 21 (``runs/enc_top_cts_3.rst``) left two causes open: 788 gcell edges of overflow over the stack
@@ -11,7 +11,8 @@ nets were not traced, and the framer's paths into ``io_reg``, ``io_valid_n`` and
 with ``make -f flow/level.mk LEVEL=enc_top BUILD_DIR=build/enc_topN cts`` at 6 threads; tops 23, 26
 and 27 run the placement stage's script from top 22's global placement (``5_place.global.odb``, which
 the hook writes before it moves anything, from the same synthesis, floorplan and scan stages), so
-that only the hook and what follows it changed, then the clock tree stage, at 6 or 8 threads. Timing
+that only the hook and what follows it changed, then the clock tree stage, at 6 or 8 threads; tops
+28 and 29 likewise. Timing
 is read at SS on placement parasitics after the clock tree stage's own repair, with propagated clocks
 and the clock wires estimated as M5, as in the earlier records. The bounded probe is ``global_route
 -congestion_iterations 5 -allow_congestion`` at 4 threads on the clock tree stage's database.
@@ -53,6 +54,10 @@ Top   Hook (each row adds to or changes the one before)                         
 25    top 24 without the window copy's and hold bits' corridors                 -286.6    -144,862  651     -222.3
 26    port buffers stay at their pins; hold bits' corridor again                -138.7    -32,607   570     -58.9
 27    framer registers to their loads in the column                             -99.6     -28,162   636     -28.8
+28    window gates out of the column; every net from the first channel to the    -100.9    -28,395   573     -30.1
+      band through the upper channels
+29    top 28 with half the window copy in a band above the channel between       -66.3     -11,251   829     -28.2
+      slices 1 and 2
 ===== ========================================================================= ========= ========= ======= ==========
 
 Stage WNS and TNS are the clock tree stage's own figures (``6_1_cts.metrics``, platform clock
@@ -108,8 +113,7 @@ Top 27 moves a framer register to the centre of its loads in the column when a t
 loads stand there: the data groups' ``frame_keep`` to the band and the parity groups' to the strip
 (12 of the 28; the window groups' keeps, the schedule's word start and the window's word valid, whose
 loads stand south of the stack, stay). ``frame_keep``'s input gate then stands in the column (x 51 um,
-y 160 um) and the placement buffer behind it goes. This is the hook as committed with this record.
-Placement: 26,022 cells, 61.9% of the core. At the clock tree (M5): 86 endpoints miss, -993.7 ps in
+y 160 um) and the placement buffer behind it goes. Placement: 26,022 cells, 61.9% of the core. At the clock tree (M5): 86 endpoints miss, -993.7 ps in
 all::
 
        86    -28.8  fr_sof -> io_reg data
@@ -118,18 +122,52 @@ The serializer's pins have +38.1 ps (``tx_data[448]``) and the framer inputs to 
 ps. The worst path, into ``io_reg[64]``, is ``fr_sof``'s input buffer, the select gates, one level of
 the select tree and the data gate, then the wire down the column to the strip.
 
+Insertion from the ``word_clk`` pin, taken as the midpoint of early and late arrival as for top 20
+(M5, placement parasitics, a partition as its pin plus its own clock check; an estimate, not the
+project's clock check): the top's registers 456.9 to 510.1 ps, ``io_reg`` 469.6 to 504.1 ps, the SRAMs
+459.2 to 478.6 ps, the slice pins 314.5 to 326.5 ps (with slice 9's 177.5 to 203.3 ps, about 492 to
+530 ps) and ``enc_term``'s pin 283.5 ps (with term 11's 227.8 to 258.6 ps, about 511 to 542 ps): about
+457 to 542 ps across both levels, against 443 to 544 ps at top 20.
+
 The probe left 636 gcell edges (M6 238, M3 166, M4 94, M2 73, M5 58, M7 7): 357 at the mouth of the
 channel between slices 0 and 1 and slice 0's west edge, and 204 vertical ones over slice 0 in four
 gcell columns (x 80, 100, 180 and 200 um), each one track over its capacity in every row: the window
 bus nets that cross slice 0 there on M7, six in a column whose strap leaves five tracks, with no
 horizontal layer over the slice to move aside on.
 
+Top 28
+======
+
+In top 27's probe report the mouth of the channel between slices 0 and 1 carried, beside the window
+copy's bits (179 of its nets), 77 nets of the hold bits that the corridor had not taken: gates of the
+window copy that global placement had left in the column (68), which took the hold bit west and sent
+their output east again, and nets driven from the channel other than the hold registers' own. Top 28
+moves the window copy's gates that stand in the column while their loads stand east of it to the
+centre of their loads (45), and gives the corridor every ``u_input`` net driven from that channel with
+loads in the column above the channel between slices 1 and 2 (384 nets, 768 buffers). This is the
+hook as committed with this record. Placement: 26,086 cells, 61.9% of the core. At the clock tree (M5):
+72 endpoints miss, -973.5 ps in all::
+
+       72    -30.1  fr_sof -> io_reg data
+
+The serializer's pins have +38.1 ps and the framer inputs to ``window_reg`` +107.1 ps. The probe left
+573 gcell edges (M6 245, M5 113, M2 85, M3 63, M4 62, M7 5): 361 at the mouth and slice 0's west edge,
+as in top 27, and 153 over slice 0 in three gcell columns.
+
+Top 29 (a trial, not kept) places the half of the window copy whose loads stand furthest east in a
+band of 20 um above the channel between slices 1 and 2, so that it leaves through that channel's
+mouth. The mouth of the first channel then carried 19 gcell edges of overflow and that of the second
+about 590 (probe 829 in all), with half the hold bits' corridor there as well; its timing at the clock
+tree was the best of these runs (stage -66.3 ps and -11,251 ps; M5: 60 endpoints, -28.2 ps). The two
+flows, 512 window bits east and 384 hold bits west, exceed what the mouths of the channels beside the
+column take beside their own traffic, in any split tried.
+
 Open
 ====
 
 - The mouth of the channel between slices 0 and 1, which the window copy's 512 bits take east, and the
-  column beside the serializer hold most of the remaining overflow (top 27: 357 gcell edges in the
-  probe); the global route stage's own result on tops 26 and 27 is recorded below where it has ended.
-- ``fr_sof`` to ``io_reg``'s data bits misses by up to 28.8 ps at the clock tree (86 endpoints).
+  column beside the serializer hold most of the remaining overflow (top 28: 361 gcell edges in the
+  probe); the global route stage's own result on tops 26 to 28 is recorded below where it has ended.
+- ``fr_sof`` to ``io_reg``'s data bits misses by up to 30.1 ps at the clock tree (top 28, 72 endpoints).
 - The trunk's skew across both levels has not been judged by the project's clock check, which needs a
-  routed top.
+  routed top; the estimate above spans about 85 ps.

@@ -581,6 +581,37 @@ for {set pass 0} {$pass < 2} {incr pass} {
 puts "framer selects: [llength $framer_registers] of [llength $cone_registers] registers to their loads in the column, [llength $far_cells] cells of their logic from east of the column to their loads, $framer_buffers buffers taken off"
 
 # ---------------------------------------------------------------------------
+# Window gates
+# ---------------------------------------------------------------------------
+
+# The gates that the window copy drives and that global placement left in
+# the column, while their loads stand east of it, move to the centre of
+# their loads: in the column such a gate took the termination hold bit
+# west and sent its output east again through the mouth of the channel
+# between slices 0 and 1 (top 27: 68 gates).
+set window_gates {}
+foreach inst $window_registers {
+    foreach net [signal_nets $inst outputs] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+            set gate [$iterm getInst]
+            if {[is_flop [$gate getMaster]] || [dict exists $moved [$gate getName]]} continue
+            lassign [$gate getLocation] x y
+            if {[microns $x] >= $stack_west} continue
+            set points [load_points $gate]
+            if {![llength $points]} continue
+            set point [centre $points]
+            if {[lindex $point 0] > [dbu $stack_west]} {
+                $gate setLocation {*}$point
+                dict set moved [$gate getName] 1
+                lappend window_gates $gate
+            }
+        }
+    }
+}
+puts "window gates: [llength $window_gates] moved from the column to their loads"
+
+# ---------------------------------------------------------------------------
 # Corridor of the termination hold bits
 # ---------------------------------------------------------------------------
 
@@ -593,9 +624,12 @@ puts "framer selects: [llength $framer_registers] of [llength $cone_registers] r
 # buffer in the channel between slices 1 and 2, or between slices 2 and 3
 # in turn, straight above the register, and one in the column at that
 # channel's mouth, so that each wire runs straight up across the slices on
-# M7, west along the channel and up the column to the band. Only those of
-# the register's loads that stand in the column above that channel move to
-# the buffers. The window copy was given such a way too, along the channel
+# M7, west along the channel and up the column to the band. Every net
+# driven from the channel between slices 0 and 1 to the band takes this
+# way, the inverters behind the hold bits as well (in top 27, which gave it
+# to the hold registers' own nets alone, 77 of the hold bits' nets still
+# passed that mouth); only the loads in the column above the channel
+# between slices 1 and 2 move to the buffers. The window copy was given such a way too, along the channel
 # between slices 0 and 1 and down across slice 0 (tops 22 and 24): its
 # paths to the SRAMs then missed by up to 207.7 ps and the probes' overflow
 # did not fall (2,155 and 776), so it keeps the direct way.
@@ -636,23 +670,29 @@ proc channel_y {channel index} {
 }
 
 set hold_flows {}
-foreach inst [matching_insts {u_input/term_hold*}] {
-    lassign [$inst getLocation] rx ry
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match u_input/* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] rx ry
     set rx [microns $rx]
     set ry [microns $ry]
     if {$rx < $stack_west || $ry < [lindex $channel01 0] || $ry > [lindex $channel01 1]} continue
-    foreach net [signal_nets $inst outputs] {
-        set far {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-            lassign [$iterm getAvgXY] found x y
-            if {[microns $x] < $stack_west && [microns $y] > [lindex $channel12 1]} {
-                lappend far $iterm
-            }
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [[$iterm getMTerm] getName] eq "SI"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {[microns $x] < $stack_west && [microns $y] > [lindex $channel12 1]} {
+            lappend far $iterm
         }
-        if {[llength $far]} {
-            lappend hold_flows [list $rx $net $far]
-        }
+    }
+    if {[llength $far]} {
+        lappend hold_flows [list $rx $net $far]
     }
 }
 set index 0
@@ -664,4 +704,4 @@ foreach flow [lsort -real -index 0 $hold_flows] {
                                   [list $column [channel_y $channel [expr {$index / 128}]]]]
     incr index
 }
-puts "corridor: $corridor_count buffers on $index termination hold nets"
+puts "corridor: $corridor_count buffers on $index nets from the channel between slices 0 and 1 to the band"
