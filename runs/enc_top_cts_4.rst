@@ -162,12 +162,36 @@ tree was the best of these runs (stage -66.3 ps and -11,251 ps; M5: 60 endpoints
 flows, 512 window bits east and 384 hold bits west, exceed what the mouths of the channels beside the
 column take beside their own traffic, in any split tried.
 
+Global route
+============
+
+The global route stage (``flow/scripts/groute.tcl`` as the flow runs it, 6 threads) was run on the
+clock tree databases of tops 26, 27 and 28. Top 26 ran pin access and its 30 extra iterations and
+stopped after about 4,980 s with ``GRT-0116``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1524287        390362           25.61%             1 /  0 / 10
+    M3             1961737        454308           23.16%             1 /  1 /  4
+    M4             1429139        397146           27.79%             1 /  0 / 18
+    M5             1557135        282671           18.15%             1 /  1 /  6
+    M6             1366417        397282           29.07%             2 /  0 / 188
+    M7             2340992        596405           25.48%             1 /  1 / 16
+    Total         10179707       2518174           24.74%             7 /  3 / 242
+
+against 362 (top 17) and 441 (top 18). Its report lists 232 gcell edges, 199 of them horizontal ones
+of no capacity beside the partitions' edges: 142 at the slices' west edges (x 40 to 80 um, y 80 to
+160 um, the window copy's nets, ``u_merge``'s and the window bus's) and 75 at the east channel and
+``enc_term``'s west edge (x 320 to 340 um, y 100 to 230 um), where ``enc_term``'s 512 ``tail_data``
+pins have 45% of their gcells outside it (``runs/enc_top26_congestion.png``). Since the stage stopped
+at global route, its repair by corner did not run.
+
 Open
 ====
 
 - The mouth of the channel between slices 0 and 1, which the window copy's 512 bits take east, and the
   column beside the serializer hold most of the remaining overflow (top 28: 361 gcell edges in the
-  probe); the global route stage's own result on tops 26 to 28 is recorded below where it has ended.
+  probe); the global route stage stops with overflow (top 26: 242 gcell edges after its 30
+  iterations, 142 at the slices' west edges and 75 at ``enc_term``'s west edge).
 - ``fr_sof`` to ``io_reg``'s data bits misses by up to 30.1 ps at the clock tree (top 28, 72 endpoints).
 - The trunk's skew across both levels has not been judged by the project's clock check, which needs a
   routed top; the estimate above spans about 85 ps.
