@@ -71,8 +71,8 @@ top 23    enc_top        clock tree: trial     17,714   26,961   4,646   62.0  -
 top 24    enc_top        clock tree            17,714   25,966   4,423   61.8  -289.5    -147,821   n/r           776      n/a   636    enc_top_cts_4.rst
 top 25    enc_top        clock tree            17,714   25,665   4,532   61.9  -286.6    -144,862   n/r           651      n/a   590    enc_top_cts_4.rst
 top 26    enc_top        global route: stopped 17,714   26,026   4,531   61.9  -138.7    -32,607    n/r           242      n/a   4,980  enc_top_cts_4.rst
-top 27    enc_top        clock tree            17,714   26,022   4,531   61.9  -99.6     -28,162    n/r           636      n/a   n/r    enc_top_cts_4.rst
-top 28    enc_top        clock tree            17,714   26,086   4,542   61.9  -100.9    -28,395    n/r           573      n/a   n/r    enc_top_cts_4.rst
+top 27    enc_top        global route: stopped 17,714   26,022   4,531   61.9  -99.6     -28,162    n/r           270      n/a   4,900  enc_top_cts_4.rst
+top 28    enc_top        global route: stopped 17,714   26,086   4,542   61.9  -100.9    -28,395    n/r           231      n/a   4,900  enc_top_cts_4.rst
 top 29    enc_top        clock tree: trial     17,714   26,203   4,584   62.0  -66.3     -11,251    n/r           829      n/a   n/r    enc_top_cts_4.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 

@@ -185,13 +185,30 @@ of no capacity beside the partitions' edges: 142 at the slices' west edges (x 40
 pins have 45% of their gcells outside it (``runs/enc_top26_congestion.png``). Since the stage stopped
 at global route, its repair by corner did not run.
 
+Tops 27 and 28 stopped the same way after about 4,900 s each:
+
+====== ===== ===== ===== ===== ===== ===== ======= ============ ============ =============
+Top    M2    M3    M4    M5    M6    M7    Total   West edges   East side    No capacity
+====== ===== ===== ===== ===== ===== ===== ======= ============ ============ =============
+26     10    4     18    6     188   16    242     142          75           199 of 232
+27     4     1     41    2     204   18    270     123          97           207 of 221
+28     7     3     24    6     163   28    231     124          80           182 of 217
+====== ===== ===== ===== ===== ===== ===== ======= ============ ============ =============
+
+West edges counts the overflow that the stage's report places at x 40 to 80 um, east side that at x
+315 to 345 um (the east channel and ``enc_term``'s west edge), and the last column the listed gcell
+edges of no capacity, beside the partitions. The probe's gains from top 26 to top 28 (570 to 573, with
+fewer at the mouth's rows) did not carry into the stage: about 125 gcell edges stay at the slices'
+west edges and 80 to 100 at ``enc_term``'s west edge (``runs/enc_top28_congestion.png``).
+
 Open
 ====
 
 - The mouth of the channel between slices 0 and 1, which the window copy's 512 bits take east, and the
   column beside the serializer hold most of the remaining overflow (top 28: 361 gcell edges in the
-  probe); the global route stage stops with overflow (top 26: 242 gcell edges after its 30
-  iterations, 142 at the slices' west edges and 75 at ``enc_term``'s west edge).
+  probe); the global route stage stops with overflow (tops 26, 27 and 28: 242, 270 and 231 gcell
+  edges after its 30 iterations, about 125 at the slices' west edges and 75 to 97 at ``enc_term``'s
+  west edge, whose pins have 45% of their gcells outside it).
 - ``fr_sof`` to ``io_reg``'s data bits misses by up to 30.1 ps at the clock tree (top 28, 72 endpoints).
 - The trunk's skew across both levels has not been judged by the project's clock check, which needs a
   routed top; the estimate above spans about 85 ps.
