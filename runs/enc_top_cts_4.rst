@@ -8,11 +8,12 @@ nets were not traced, and the framer's paths into ``io_reg``, ``io_valid_n`` and
 (-88.6 ps at SS at the clock tree). These runs trace both and change the placement hook
 (``flow/enc_top/place.tcl``) and its settings, on the netlist of tops 14 to 21 (RTL of commit
 1cc88cf) and the partition views of slice 9 with its ECO and term 11. Tops 22, 24 and 25 were built
-with ``make -f flow/level.mk LEVEL=enc_top BUILD_DIR=build/enc_topN cts`` at 6 threads; tops 23, 26
-and 27 run the placement stage's script from top 22's global placement (``5_place.global.odb``, which
-the hook writes before it moves anything, from the same synthesis, floorplan and scan stages), so
-that only the hook and what follows it changed, then the clock tree stage, at 6 or 8 threads; tops
-28 and 29 likewise. Timing
+with ``make -f flow/level.mk LEVEL=enc_top BUILD_DIR=build/enc_topN cts`` at 6 threads. Tops 23 and 26
+to 29 ran a copy of the placement stage's script, not committed, that reads top 22's global placement
+(``5_place.global.odb``, which the hook writes before it moves anything, from the same synthesis,
+floorplan and scan stages) in place of its port buffers and global placement, so that only the hook
+and what follows it changed, then the clock tree stage's script, at 6 or 8 threads. The committed
+placement stage has not been run whole on the hook of tops 27 and 28. Timing
 is read at SS on placement parasitics after the clock tree stage's own repair, with propagated clocks
 and the clock wires estimated as M5, as in the earlier records. The bounded probe is ``global_route
 -congestion_iterations 5 -allow_congestion`` at 4 threads on the clock tree stage's database.
