@@ -74,6 +74,10 @@ top 26    enc_top        global route: stopped 17,714   26,026   4,531   61.9  -
 top 27    enc_top        global route: stopped 17,714   26,022   4,531   61.9  -99.6     -28,162    n/r           270      n/a   4,900  enc_top_cts_4.rst
 top 28    enc_top        global route: stopped 17,714   26,086   4,542   61.9  -100.9    -28,395    n/r           231      n/a   4,900  enc_top_cts_4.rst
 top 29    enc_top        clock tree: trial     17,714   26,203   4,584   62.0  -66.3     -11,251    n/r           829      n/a   n/r    enc_top_cts_4.rst
+top 30    enc_top        global route: stopped 17,714   26,204   4,544   61.9  -98.1     -27,712    n/r           243      n/a   4,440  enc_top_cts_5.rst
+top 31    enc_top        global route: stopped 17,714   26,271   4,550   61.9  -98.3     -28,373    n/r           204      n/a   4,469  enc_top_cts_5.rst
+top 32    enc_top        global route: stopped 17,714   26,241   4,551   61.9  -104.3    -36,379    n/r           144      n/a   4,391  enc_top_cts_5.rst
+top 33    enc_top        global route: stopped 17,714   26,371   4,584   62.0  -104.2    -31,871    n/r           122      n/a   4,355  enc_top_cts_5.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is

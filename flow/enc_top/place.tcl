@@ -265,14 +265,19 @@ puts [format "window_copy: %d cells moved into %.1f %.1f %.1f %.1f" [llength $wi
 # slices' west edges across the gap either way, and that of every other
 # pin register join their registers.
 #
-# The data gates stand in the band's east part, above the strip, in the
-# order of their framer pins, so that each bit's wire runs straight down
-# the column to io_reg: under their own pins, spread over the column's
-# width, the wires of top 20 jogged up to 45 um east on their way, and 256
-# of the column's wire buffers stood across the line 2 um west of the
-# slices between y 80 and 180 um, where the global route spilled over the
-# slices' edges.
-set word_box [list [lindex $strip 0] [lindex $select_box 1] [lindex $select_box 2] [lindex $select_box 3]]
+# The data gates stand in the band's east part, in the order of their
+# framer pins, so that each bit's wire runs nearly straight down the column
+# to io_reg: under their own pins, spread over the column's width, the
+# wires of top 20 jogged up to 45 um east on their way, and 256 of the
+# column's wire buffers stood across the line 2 um west of the slices
+# between y 80 and 180 um, where the global route spilled over the slices'
+# edges. Above the strip alone (14 um wide, tops 21 to 30) the 512 wires
+# and their buffers ran in one column between x 40 and 61 um with the
+# parity logic's and the framer pins' nets, about 750 nets across y = 125
+# um (top 28), and the global route spilled over the slices' west edges
+# there too, so the band reaches word_spread west of the strip (top 31:
+# overflow at the slices' west edges 204 -> 154 gcell edges).
+set word_box [list [expr {[lindex $strip 0] - $word_spread}] [lindex $select_box 1] [lindex $select_box 2] [lindex $select_box 3]]
 set data_gates {}
 set strip_gates {}
 foreach inst $pin_registers {
@@ -612,6 +617,61 @@ foreach inst $window_registers {
 puts "window gates: [llength $window_gates] moved from the column to their loads"
 
 # ---------------------------------------------------------------------------
+# Window gates of the termination hold bits
+# ---------------------------------------------------------------------------
+
+# Each hold bit feeds the window copy through a gate that global placement
+# leaves above the window SRAMs, by its lag register, so that the hold bit
+# crosses slice 0 downward and the window copy's bit crosses it too. Over
+# slice 0 the top's M7 tracks run short where the hold registers stand
+# (above SRAMs 0 and 1): counted from their pins at top 28's clock tree,
+# the nets that must cross slice 0 wanted up to 33 tracks in 2 um columns
+# that have 19 to 28, and the window bus nets there turned aside in the
+# global route. Such a gate
+# moves up into the channel between slices 0 and 1, at its own x and at
+# its hold register's height, so that only its output crosses the slice.
+# Above SRAM 1 this took the window bus nets' detours over enc_term's west
+# edge out of the global route (overflow at x 315 to 345 um 80 -> 12 gcell
+# edges, top 30); within hold_mouth_reach of the stack's west edge, where
+# the window copy enters the channel, the gates and the hold bits' wires
+# added to the channel's own overflow (12 -> 32), so the gates there stay.
+set slice0_box [lindex $slice_rows 0]
+set channel01 [list [lindex $slice_rows 0 1] [lindex $slice_rows 1 0]]
+set stack_east 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "enc_slice"} {
+        set stack_east [expr {max($stack_east, [microns [[$inst getBBox] xMax]])}]
+    }
+}
+set hold_gates {}
+foreach register [matching_insts {u_input/term_hold*}] {
+    lassign [$register getLocation] rx ry
+    foreach net [signal_nets $register outputs] {
+        foreach gate [leaf_loads $net] {
+            if {[is_flop [$gate getMaster]] || [dict exists $moved [$gate getName]]} continue
+            lassign [$gate getLocation] gx gy
+            if {[microns $gy] >= [lindex $slice0_box 0] || [microns $gx] < $stack_west + $hold_mouth_reach} continue
+            set window_load 0
+            foreach output [signal_nets $gate outputs] {
+                foreach load [leaf_loads $output] {
+                    if {[string match u_window/* [$load getName]]} {
+                        set window_load 1
+                    }
+                }
+            }
+            if {!$window_load} continue
+            set width [microns [[$gate getMaster] getWidth]]
+            set x [expr {min(max([microns $gx], $stack_west + 1.0), $stack_east - 1.0 - $width)}]
+            set y [expr {min(max([microns $ry], [lindex $channel01 0] + 0.5), [lindex $channel01 1] - 0.8)}]
+            $gate setLocation [dbu $x] [dbu $y]
+            dict set moved [$gate getName] 1
+            lappend hold_gates $gate
+        }
+    }
+}
+puts "hold bits' window gates: [llength $hold_gates] moved into the channel between slices 0 and 1"
+
+# ---------------------------------------------------------------------------
 # Corridor of the termination hold bits
 # ---------------------------------------------------------------------------
 
@@ -621,10 +681,13 @@ puts "window gates: [llength $window_gates] moved from the column to their loads
 # that channel west to their data gates in the band (top 25: 415 of the
 # 641 gcell edges of overflow in a bounded probe lay at that mouth and at
 # slice 0's west edge). The hold bits are given a way of their own: a
-# buffer in the channel between slices 1 and 2, or between slices 2 and 3
-# in turn, straight above the register, and one in the column at that
-# channel's mouth, so that each wire runs straight up across the slices on
-# M7, west along the channel and up the column to the band. Every net
+# buffer in the channel between slices 1 and 2, between slices 2 and 3,
+# or north of slice 3, in turn, above the register, and one in the column
+# at that channel's mouth, so that each wire runs straight up across the
+# slices on M7, west along the channel and up or down the column to the
+# band. Through two channels, 192 bits each (tops 26 to 32), and through
+# three, 128 each, the global route's overflow was 144 and 122 gcell edges
+# (tops 32 and 33). Every net
 # driven from the channel between slices 0 and 1 to the band takes this
 # way, the inverters behind the hold bits as well (in top 27, which gave it
 # to the hold registers' own nets alone, 77 of the hold bits' nets still
@@ -638,6 +701,7 @@ set slices $slice_rows
 set channel01 [list [lindex $slices 0 1] [lindex $slices 1 0]]
 set channel12 [list [lindex $slices 1 1] [lindex $slices 2 0]]
 set channel23 [list [lindex $slices 2 1] [lindex $slices 3 0]]
+set channel3n [list [lindex $slices 3 1] [expr {[microns [$core yMax]] - 0.5}]]
 set column_x0 [expr {[microns [$core xMin]] + 1.0}]
 set column_x1 [expr {$stack_west - $macro_halo - 1.0}]
 
@@ -695,13 +759,27 @@ foreach net [[block] getNets] {
         lappend hold_flows [list $rx $net $far]
     }
 }
+# The registers stand in two clusters, above SRAMs 0 and 1, and straight
+# above them the crossings wanted up to 34 M7 tracks in a 2 um column over
+# slice 1 (top 28), where the nets that cross it without the hold bits
+# leave about 8 of 19 to 28 free. In the order of their registers, each
+# crossing east of hold_mouth_reach therefore stands at least
+# corridor_pitch east of the one before; nearer the column, the wires that
+# this spread ran east along the first channel raised its overflow (top
+# 30), so those cross straight above their registers.
 set index 0
+set hop_x 0
 foreach flow [lsort -real -index 0 $hold_flows] {
     lassign $flow rx net far
-    set channel [expr {$index % 2 ? $channel23 : $channel12}]
-    set column [expr {$column_x0 + ($column_x1 - $column_x0) * (($index / 2) % 64) / 64.0}]
-    corridor_chain $net $far [list [list $rx [channel_y $channel [expr {$index / 2}]]] \
-                                  [list $column [channel_y $channel [expr {$index / 128}]]]]
+    if {$rx < $stack_west + $hold_mouth_reach} {
+        set hop_x $rx
+    } else {
+        set hop_x [expr {min(max($rx, $hop_x + $corridor_pitch), $stack_east - 2.0)}]
+    }
+    set channel [lindex [list $channel12 $channel23 $channel3n] [expr {$index % 3}]]
+    set column [expr {$column_x0 + ($column_x1 - $column_x0) * (($index / 3) % 64) / 64.0}]
+    corridor_chain $net $far [list [list $hop_x [channel_y $channel [expr {$index / 3}]]] \
+                                  [list $column [channel_y $channel [expr {$index / 192}]]]]
     incr index
 }
 puts "corridor: $corridor_count buffers on $index nets from the channel between slices 0 and 1 to the band"

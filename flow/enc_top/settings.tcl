@@ -19,9 +19,20 @@ set framer_band        30.0
 # bits and their selects (um)
 set select_band        30.0
 
+# How far that band reaches west of the strip beside the serializer (um)
+set word_spread        20.0
+
 # Height of the band in the column, above the channel between slices 0 and
 # 1, that holds the window copy (um)
 set window_band        30.0
+
+# Least distance between the termination hold bits' crossings of the slices
+# (um): four to a 2 um column of M7 over slice 1
+set corridor_pitch     0.5
+
+# Reach east of the stack's west edge within which the hold bits' window
+# gates and crossings stay as global placement left them (um)
+set hold_mouth_reach   60.0
 
 # Gcells of the global route, from the die's origin (the router's own size),
 # and the least share of an edge pin's gcell outside its slice
