@@ -78,6 +78,9 @@ top 30    enc_top        global route: stopped 17,714   26,204   4,544   61.9  -
 top 31    enc_top        global route: stopped 17,714   26,271   4,550   61.9  -98.3     -28,373    n/r           204      n/a   4,469  enc_top_cts_5.rst
 top 32    enc_top        global route: stopped 17,714   26,241   4,551   61.9  -104.3    -36,379    n/r           144      n/a   4,391  enc_top_cts_5.rst
 top 33    enc_top        global route: stopped 17,714   26,371   4,584   62.0  -104.2    -31,871    n/r           122      n/a   4,355  enc_top_cts_5.rst
+top 34    enc_top        global route: trial   17,714   26,185   4,534   61.9  -98.3     -28,353    n/r           177      n/a   4,342  enc_top_cts_5.rst
+top 35    enc_top        global route: trial   17,714   26,341   4,561   62.0  -112.7    -44,125    n/r           134      n/a   4,276  enc_top_cts_5.rst
+top 36    enc_top        global route: trial   17,714   26,408   4,577   62.0  -118.1    -43,073    n/r           198      n/a   4,199  enc_top_cts_5.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is

@@ -1,5 +1,5 @@
 ================================================================================
-enc_top: hold bits' window gates, corridor spread and word gates (tops 30 to 33)
+enc_top: hold bits' window gates, corridor spread and word gates (tops 30 to 36)
 ================================================================================
 
 Tops 26 to 28 (``runs/enc_top_cts_4.rst``) stopped their global route stage after 30 iterations with
@@ -9,9 +9,9 @@ placement hook (``flow/enc_top/place.tcl``) and its settings, on the netlist of 
 commit 1cc88cf) and the partition views of slice 9 with its ECO and term 11. Like tops 26 to 29, each
 top ran a copy of the placement stage's script, not committed, that reads top 22's global placement
 (``5_place.global.odb``) in place of port buffering and global placement, then the clock tree
-stage's script, at 6 threads (top 33: 3). Timing is read at SS on placement parasitics after the
+stage's script, at 6 threads (tops 33 to 35: 3). Timing is read at SS on placement parasitics after the
 clock tree stage's repair, with propagated clocks and the clock wires estimated as M5. The global
-route is the stage's own command (``global_route -congestion_iterations 30``, 6 threads; top 33: 3)
+route is the stage's own command (``global_route -congestion_iterations 30``, 6 threads; tops 33 to 36: 3)
 run by an uncommitted copy of the stage's script that adds ``-allow_congestion`` and writes the
 database after the route, so that the guides can be read where the route stops with overflow; the
 overflow figures are the router's own final report, as the stage would give them. No bounded probe
@@ -54,6 +54,9 @@ Top   Hook (each row adds to or changes the one before)                  Stage W
 31    data gates' band 20 um wider, west over the column                 -98.3     -28,373   -31.3    204      154     28
 32    top 31 with top 30's changes only east of x 120 um                 -104.3    -36,379   -37.1    144      107     11
 33    top 32 with the corridor through three channels                    -104.2    -31,871   -37.0    122      81      18
+34    top 32 with the window gates above SRAM 0 moved as well            -98.3     -28,353   -31.3    177      148     13
+35    top 32 with the data gates' band 40 um wider                       -112.7    -44,125   -49.6    134      108     11
+36    top 33 with both                                                   -118.1    -43,073   -55.2    198      158     20
 ===== ================================================================== ========= ========= ======== ======== ======= =======
 
 Stage WNS and TNS are the clock tree stage's own figures (``6_1_cts.metrics``, platform clock wire);
@@ -188,6 +191,33 @@ The global route (3 threads) ended with 122 gcell edges of overflow after its 30
 
 .. image:: enc_top33_congestion.png
 
+Tops 34 to 36 (trials, not kept)
+================================
+
+Three trials took up the two causes left at the strip beside slice 0 (3 threads each, run side by
+side):
+
+- Top 34 moves the hold bits' window gates above SRAM 0 into the channel between slices 0 and 1 as
+  well (all 178), so that the window copy's bits for them leave the strip, with top 32's corridor.
+  Its timing at the clock tree equals top 31's (M5: 38 endpoints, -31.3 ps), but the global route
+  ended with 177 gcell edges (top 32: 144), 148 at the slices' west edges: as in top 30, gates in the
+  mouth of the first channel, where the window copy enters it, add more there than they take from
+  the strip.
+- Top 35 widens the data gates' band to 40 um west of the strip: the global route ended with 134
+  (108 at the west edges), but the framer's paths lengthened (M5: 397 endpoints, -49.6 ps ``fr_sof``
+  to ``io_reg`` data, -41.7 ps from the window groups' ``insert_keep`` to the SRAMs; stage -112.7 and
+  -44,125 ps).
+- Top 36 is top 33 with both: 198, and at the clock tree -55.2 ps (365 endpoints into ``io_reg``).
+
+::
+
+    Top   M2   M3   M4   M5   M6    M7   Total
+    34    6    4    14   2    135   16   177
+    35    12   3    18   3    87    11   134
+    36    7    5    5    12   151   18   198
+
+None is kept: top 33's hook stays committed.
+
 Open
 ====
 
@@ -198,7 +228,7 @@ Open
   the window copy's bits on their way to their gates above SRAM 0 and placement and repair buffers'
   nets are not.
 - ``fr_sof`` to ``io_reg``'s data bits misses by up to 37.0 ps at the clock tree (top 33, 113
-  endpoints); tops 30 to 33 spread from 28.3 to 37.1 ps with hooks that differ away from those paths,
+  endpoints); tops 30 to 34 spread from 28.3 to 37.1 ps with hooks that differ away from those paths,
   which was not traced.
 - The whole global route stage with its repair by corner has not run on any top: with overflow the
   level's check on guides over the partitions stops it (top 31).
