@@ -232,6 +232,12 @@ Open
   which was not traced.
 - The whole global route stage with its repair by corner has not run on any top: with overflow the
   level's check on guides over the partitions stops it (top 31).
+- One traced window bus net (top 32, ``win_data[1038]`` of slice 0 and its copies, pins at x 89 um
+  under the M7 strap pair at x 87.4 to 90.4 um) went about 400 um round through the column and the
+  strip instead of crossing slices 0 and 2 there. Counted over slice 0's 2,048 window pins in top 33's
+  route, the nets of pins within a gcell of an M7 strap ran over 1.5 times their half perimeter plus 20
+  um a little more often than the others (192 of 680 against 312 of 1,368), so the straps are one
+  cause of the bus's detours, not the main one.
 - The estimate of where the nets cross the stack counts nets from their pins; the route of top 30 kept
   every 2 um column of M7 at the slices' middle lines within its tracks, so that estimate overstates
   the crossings' own shortage.
