@@ -314,11 +314,32 @@ proc nearest_seed {x y seeds} {
     }
     return $best
 }
+
+# The registers on the serializer's pins form a region of their own,
+# io_stage, around their centre, so that only they are held io_lead behind
+# the target: as part of column_south (top 33), the window copy's keep
+# registers and lag registers at the mouth of the channel between slices 0
+# and 1 were held behind it with io_reg, and reached 624.4 ps from the
+# word_clk pin in the project's clock check at SS, over the 595 ps limit.
+proc io_stage_sink {iterm} {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    regexp {^(u_input/(io_reg\[|io_valid_n|io_sof_n)|serdes_(lane|prbs)_en_n)} $name
+}
+set io_points {}
+foreach sink $sinks {
+    lassign $sink iterm x y
+    if {[io_stage_sink $iterm]} {
+        lappend io_points [list $x $y]
+    }
+}
+if {![llength $io_points]} {
+    error "no register of the serializer's pins among the clock's sinks"
+}
 for {set round 0} {$round < 3} {incr round} {
     set members {}
     foreach sink $sinks {
         lassign $sink iterm x y
-        if {![is_flop [[$iterm getInst] getMaster]]} continue
+        if {![is_flop [[$iterm getInst] getMaster]] || [io_stage_sink $iterm]} continue
         dict lappend members [nearest_seed $x $y $seeds] [list $x $y]
     }
     set seeds [dict filter $seeds script {name point} {dict exists $members $name}]
@@ -328,6 +349,8 @@ for {set round 0} {$round < 3} {incr round} {
         dict set seeds $name [list $cx $cy]
     }
 }
+dict set seeds io_stage [list [expr {[tcl::mathop::+ {*}[lmap point $io_points {lindex $point 0}]] / [llength $io_points]}] \
+                              [expr {[tcl::mathop::+ {*}[lmap point $io_points {lindex $point 1}]] / [llength $io_points]}]]
 
 # ---------------------------------------------------------------------------
 # Spine
@@ -396,7 +419,11 @@ set region_nets {}
 set members {}
 foreach sink $sinks {
     lassign $sink iterm x y
-    dict lappend members [nearest_seed $x $y $seeds] $iterm
+    if {[io_stage_sink $iterm]} {
+        dict lappend members io_stage $iterm
+    } else {
+        dict lappend members [nearest_seed $x $y [dict remove $seeds io_stage]] $iterm
+    }
 }
 dict for {name point} $seeds {
     if {![dict exists $members $name]} continue

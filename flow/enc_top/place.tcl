@@ -304,6 +304,36 @@ foreach inst $pin_registers {
 puts "[llength $strip_gates] gates moved beside their pin registers in the strip"
 puts [format "%d data gates moved below the framer pins into %.1f %.1f %.1f %.1f" [llength $data_gates] {*}$word_box]
 
+# The data bits of io_reg take the low-threshold twin of their scan flop:
+# the framer's fr_sof reaches them through the selects and the band with
+# the input delay's remainder of the cycle, and at top 33's clock tree the
+# worst of them missed by 37.0 ps at SS with 68.8 ps of setup in the
+# regular-threshold flop (SDFHx2), whose low-threshold twin has about a
+# quarter less setup and clock-to-output in the slow corner's tables. The
+# twin has the same footprint, so the placement stands.
+set io_swaps 0
+foreach inst $pin_registers {
+    if {![regexp {^u_input/io_reg\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> bit] || $bit >= 512} continue
+    set name [[$inst getMaster] getName]
+    if {[string match *_L $name]} {
+        incr io_swaps
+        continue
+    }
+    if {![regsub {_R$} $name _L twin]} {
+        error "io_reg bit [$inst getName] is a $name, of neither threshold"
+    }
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+        error "no low-threshold twin $twin of [$inst getName]"
+    }
+    $inst swapMaster $master
+    incr io_swaps
+}
+if {$io_swaps != 512} {
+    error "expected 512 io_reg data bits, found $io_swaps"
+}
+puts "io_reg: $io_swaps data bits on the low-threshold twin"
+
 # The selects of these gates: the logic that drives their inputs, other
 # than the framer bits, the termination hold register and the parity
 # bits, back to the framer ports and registers, loses its placement

@@ -79,16 +79,29 @@ set cts_hold_repair   0
 # 159.3 ps, while the top's registers had an insertion of 423 to 471 ps
 # from the word_clk pin and the partitions' pins plus their own trees about
 # 484 to 504 ps; with the platform's clock wire the pins had 111.1 ps to
-# spare. io_reg's region is therefore held behind the target.
+# spare. io_reg's region is therefore held behind the target. The region
+# (io_stage) holds the serializer's pin registers alone, and how far it
+# stands behind is bounded by the 595 ps insertion limit. The delays come in
+# steps of about 25 ps: on one placement (top 38's), io_lead -40 left
+# io_stage 39.9 ps behind the target, io_reg at 583.8 to 595.3 ps from the
+# word_clk pin in the project's clock check (every other register at 575.9
+# ps or less) and the framer's paths at -8.5 ps at most; -35 left it 14.4
+# ps behind (575.9 ps, -16.1 ps); -30 with ten passes in place of six, 5.4
+# ps behind a target that rose 35 ps (606.5 ps, -41.4 ps) (tops 41 to 43).
 # A partition's registers come partition_latency ps after its clock pin,
 # in the same late arrival at SS by which the regions are measured: the
-# mean insertion of enc_slice and enc_term in their own clock checks (slice
-# 9: 185.1 ps, term 11: 240.2 ps, the midpoints of early and late) with
-# the SDC's 5% late derate.
+# mean insertion behind the pin in the project's clock check over the three
+# levels (top 33 at its clock tree, placement parasitics, clock wires as
+# M5: 168 ps in the slices and 210 ps in enc_term, the midpoints of early
+# and late) with the SDC's 5% late derate. Their own clock checks, from
+# their clk ports, read more (slice 9: 185.1 ps, term 11: 240.2 ps), and
+# taken as the latency (194 and 252 ps) they set the common target about
+# 30 ps late: enc_term's registers reached 549.5 ps from the word_clk pin
+# on average where the top's stood at 566 to 580 ps.
 set trunk_pitch      100.0
 set io_lead          -40.0
 set trunk_passes      6
-set partition_latency {enc_slice 194 enc_term 252}
+set partition_latency {enc_slice 176 enc_term 220}
 
 # Buffer chains on test_mode toward sinks further than this from its pin (um)
 set port_buffer_reach 80
