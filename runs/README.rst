@@ -81,6 +81,14 @@ top 33    enc_top        global route: stopped 17,714   26,371   4,584   62.0  -
 top 34    enc_top        global route: trial   17,714   26,185   4,534   61.9  -98.3     -28,353    n/r           177      n/a   4,342  enc_top_cts_5.rst
 top 35    enc_top        global route: trial   17,714   26,341   4,561   62.0  -112.7    -44,125    n/r           134      n/a   4,276  enc_top_cts_5.rst
 top 36    enc_top        global route: trial   17,714   26,408   4,577   62.0  -118.1    -43,073    n/r           198      n/a   4,199  enc_top_cts_5.rst
+top 37    enc_top        global route: trial   17,714   26,371   4,584   62.0  -104.2    -31,871    n/r           n/r      n/a   n/r    enc_top_cts_6.rst
+top 38    enc_top        global route: trial   17,714   26,948   4,629   62.0  -85.5     -26,890    n/r           201      n/a   4,440  enc_top_cts_6.rst
+top 40    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  n/r       n/r        n/r           n/r      n/a   n/r    enc_top_cts_6.rst
+top 41    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  -63.8     -7,841     n/r           n/r      n/a   434    enc_top_cts_6.rst
+top 42    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  -67.2     -9,374     n/r           n/r      n/a   607    enc_top_cts_6.rst
+top 43    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  -73.9     -24,454    n/r           n/r      n/a   738    enc_top_cts_6.rst
+top 44    enc_top        global route: stopped 17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           150      n/a   4,433  enc_top_cts_6.rst
+top 45    enc_top        global route: trial   17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           169      n/a   4,323  enc_top_cts_6.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
