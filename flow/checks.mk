@@ -19,7 +19,7 @@ FLAT_INPUTS  = $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(STAGE).v $(BU
 CHECK_ENV    = LEVEL=$(LEVEL) BUILD=$(BUILD) STAGE=$(STAGE) THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR)
 
 .PHONY: checks flat-timing clock-check layout-check checks-bad \
-        flat-timing-bad clock-check-bad layout-check-bad bad-inputs port-budgets
+        flat-timing-bad clock-check-bad layout-check-bad bad-inputs port-budgets estimate
 
 checks: flat-timing clock-check layout-check
 
@@ -47,6 +47,35 @@ clock-check:
 	for corner in $(CORNERS); do \
 	    $(CHECK_ENV) CORNER=$$corner sta -no_init -exit flow/scripts/clock_check.tcl \
 	        2>&1 | tee $(CHECK_DIR)/logs/clock_check_$(LEVEL)_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Estimates before routing: the clock check and flat timing in mode func on
+# the top's clock tree or global route database (ESTIMATE_STAGE), with its
+# estimated parasitics (flow/scripts/stage_views.tcl) and the partitions'
+# final netlists and SPEF. Tables and logs stay in ESTIMATE_DIR; they are
+# marked as development inputs and are no sign-off result.
+ESTIMATE_STAGE ?= 6_1_cts
+TOP_BUILD      ?= build/enc_top
+ESTIMATE_DIR   ?= $(TOP_BUILD)/estimate/$(ESTIMATE_STAGE)
+ESTIMATE_ENV    = LEVEL=enc_top BUILD=$(ESTIMATE_DIR) STAGE=$(ESTIMATE_STAGE) THREADS=$(THREADS) \
+                  REPORT_DIR=$(ESTIMATE_DIR)/runs LOG_DIR=$(ESTIMATE_DIR)/logs
+estimate:
+	@mkdir -p $(ESTIMATE_DIR)/enc_slice $(ESTIMATE_DIR)/enc_term $(ESTIMATE_DIR)/runs $(ESTIMATE_DIR)/logs
+	for level in enc_slice enc_term; do \
+	    for kind in v spef; do \
+	        test -r build/$$level/6_final.$$kind || { echo "missing build/$$level/6_final.$$kind"; exit 1; }; \
+	        ln -sf $(abspath build)/$$level/6_final.$$kind $(ESTIMATE_DIR)/$$level/$(ESTIMATE_STAGE).$$kind; \
+	    done; \
+	done
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=enc_top BUILD_DIR=$(TOP_BUILD) \
+	    ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_DIR=$(abspath $(ESTIMATE_DIR)) THREADS=$(THREADS) stage-views
+	status=0; \
+	for corner in $(CORNERS); do \
+	    $(ESTIMATE_ENV) CORNER=$$corner sta -no_init -exit flow/scripts/clock_check.tcl \
+	        2>&1 | tee $(ESTIMATE_DIR)/logs/clock_check_$$corner.log || status=1; \
+	    $(ESTIMATE_ENV) SIGNOFF_MODE=func CORNER=$$corner sta -no_init -exit flow/scripts/flat_timing.tcl \
+	        2>&1 | tee $(ESTIMATE_DIR)/logs/flat_timing_func_$$corner.log || status=1; \
 	done; \
 	exit $$status
 

@@ -183,6 +183,16 @@ check-bad: $(BUILD_DIR)/5_place.odb $(BAD_CASE).tcl $(BAD_CASE)_$(LEVEL).expect
 # Diagnostics
 # ---------------------------------------------------------------------------
 
+# The netlist and estimated parasitics of a stage before routing, for the
+# estimates of the clock check and flat timing (flow/checks.mk estimate)
+.PHONY: stage-views
+# The stage's database is read as it stands, never rebuilt here.
+stage-views:
+	@test -r $(BUILD_DIR)/$(ESTIMATE_STAGE).odb || { echo "missing $(BUILD_DIR)/$(ESTIMATE_STAGE).odb"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_DIR=$(ESTIMATE_DIR) \
+	    $(call openroad_log,flow/scripts/stage_views.tcl,stage_views)
+
 # A diagnostic script run in the level's environment, for a look at a stage's
 # database: make -f flow/level.mk LEVEL=... probe PROBE=script.tcl
 .PHONY: probe

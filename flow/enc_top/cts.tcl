@@ -102,8 +102,12 @@ proc buffer_far_sinks {port reach master_name} {
     set input $net
     for {set k 1} {$k <= $count} {incr k} {
         set fraction [expr {double($k) / $count}]
+        # The net is named apart from its buffer: where the two shared a name,
+        # the SPEF's internal nodes of the net (name:index) were read as pins
+        # of the buffer, which has none by those names (STA-1652 on six
+        # drivers at top 33's clock tree).
         set buffer [odb::dbInst_create [block] $master ${port}_buf_$k]
-        set output [odb::dbNet_create [block] ${port}_buf_$k]
+        set output [odb::dbNet_create [block] ${port}_wire_$k]
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $output
         $buffer setLocation [expr {round($px + $fraction * ($cx - $px))}] [expr {round($py + $fraction * ($cy - $py))}]
