@@ -89,6 +89,7 @@ top 42    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  -
 top 43    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  -73.9     -24,454    n/r           n/r      n/a   738    enc_top_cts_6.rst
 top 44    enc_top        global route: stopped 17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           150      n/a   4,433  enc_top_cts_6.rst
 top 45    enc_top        global route: trial   17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           169      n/a   4,323  enc_top_cts_6.rst
+top 46    enc_top        clock tree            17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           n/r      n/a   425    enc_top_cts_6.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is

@@ -1,6 +1,6 @@
-================================================================================
-enc_top: io_reg's threshold, the io_stage region and the partitions' insertion (tops 37 to 45)
-================================================================================
+==============================================================================================
+enc_top: io_reg's threshold, the io_stage region and the partitions' insertion (tops 37 to 46)
+==============================================================================================
 
 Top 33 (``runs/enc_top_cts_5.rst``) stopped its global route with 122 gcell edges of overflow and
 missed setup by 37.0 ps at its clock tree (``fr_sof`` to ``io_reg``'s data bits). These runs read
@@ -16,12 +16,18 @@ are the router's own final report.
 Timing at the clock tree is read as before (SS, placement parasitics after the stage's repair,
 propagated clocks, clock wires estimated as M5). New in these runs, the project's own clock check and
 flat timing (``flow/scripts/clock_check.tcl``, ``flow/scripts/flat_timing.tcl``) were run on the clock
-tree database: an uncommitted script wrote the top's netlist and its placement parasitics (M5 clock
-wires) as SPEF, and the checks read them with the partitions' final netlists and SPEF (slice 9 with
-its ECO, term 11), at SS and at FF in mode func. These are estimates, not sign-off figures: the
-parasitics are placement estimates, the SRAMs have typical-only views, hold has not been repaired at
-this stage, and each run's check also fails on annotation, since six test-mode buffers of the netlist
-have no pins in the written SPEF.
+tree database: a script wrote the top's netlist and its placement parasitics (M5 clock wires) as SPEF,
+and the checks read them with the partitions' final netlists and SPEF (slice 9 with its ECO, term 11),
+at SS and at FF in mode func. The script is committed with this record as
+``flow/scripts/stage_views.tcl``, run by ``make -f flow/checks.mk estimate TOP_BUILD=build/enc_topN``
+(``ESTIMATE_STAGE`` 6_1_cts or 6_2_groute), which gave top 44's figures again; tops 33 and 38 to 46
+were read with its uncommitted first copy. These are estimates, not sign-off figures: the parasitics
+are placement estimates, the SRAMs have typical-only views and hold has not been repaired at this
+stage. Up to top 45 each check also failed on annotation: the test-mode buffers that the clock tree
+script adds shared their names with their output nets, and the SPEF's internal nodes of those nets
+(name:index) were read as pins of the buffers (STA-1652, six drivers). The nets are now named apart
+(``test_mode_wire_N``); top 46, top 44's placement through the clock tree script so changed, reads
+annotation clean with every other figure the same.
 
 Runs
 ====
@@ -40,7 +46,8 @@ Top   Change (from top 33 unless said)                              Stage    M5 
 42    top 41 with io_lead -35                                       -67.2    -16.1    575.9      69.3     --        no
 43    top 41 with io_lead -30 and ten padding passes                -73.9    -41.4    606.5      55.6     --        no
 44    top 33's hook with io_reg on LVT, top 41's clock tree         -63.8    -0.6     595.3      88.7     150       yes
-45    top 44 with the top's M6 straps taken out of the channels     n/r      n/r      n/r        n/r      169       no
+45    top 44 with the top's M6 straps taken out of the channels     -63.8    n/r      n/r        n/r      169       no
+46    top 44's placement; test-mode nets named apart from buffers   -63.8    -0.6     595.3      88.7     --        yes
 ===== ============================================================= ======== ======== ========== ======== ========= ========
 
 Stage WNS is the clock tree stage's own figure (``6_1_cts.metrics``); M5 worst is the worst endpoint
@@ -134,7 +141,9 @@ Clock check (estimate, as above)::
     slow   u_term        word_clk             1989  536.9    549.3     567.8    30.8
     fast   all           word_clk and axi_clk 19022 307.0    343.2     375.4    68.4
 
-The insertion at SS is 0.3 ps over its limit, at ``io_reg``. Flat timing over the three levels
+The insertion at SS is 0.3 ps over its limit, at ``io_reg``; at FF the check passes on insertion and
+skew (on top 46, with annotation clean, the check at FF passes and that at SS fails on insertion
+alone). Flat timing over the three levels
 (estimate, before hold repair): setup at SS -43.1 ps at ``u_slice3/u_sparse/word_data[1346]``'s scan
 input, then ``word_valid`` (-13.3 ps) and four ``io_reg`` data bits (-8.0 to -5.7 ps); hold at SS
 -507.5 ps and at FF -295.4 ps at the three registers that take the serializer's status outputs
@@ -196,5 +205,5 @@ Open
   ties at every station west of a branch's point and the script takes the first; the spine beyond the
   column is a chain to the east end. ``flow/enc_top/cts.tcl`` says that the branches hang on the
   nearest station.
-- The scripts that placed these tops from top 22's global placement, routed them with congestion
-  allowed and wrote the netlist and parasitics for the estimates are not committed.
+- The scripts that placed these tops from top 22's global placement and routed them with congestion
+  allowed are not committed.
