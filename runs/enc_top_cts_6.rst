@@ -203,7 +203,7 @@ Open
 - The whole global route stage, with its repair by corner, has still not run on any top.
 - Every branch of the trunk leaves from the root's buffer (fanout 25), since the way along the spine
   ties at every station west of a branch's point and the script takes the first; the spine beyond the
-  column is a chain to the east end. ``flow/enc_top/cts.tcl`` says that the branches hang on the
-  nearest station.
+  column is a chain to the east end. The script's comments now say so; the choice itself is
+  unchanged.
 - The scripts that placed these tops from top 22's global placement and routed them with congestion
   allowed are not committed.

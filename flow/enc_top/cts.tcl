@@ -364,7 +364,7 @@ dict set seeds io_stage [list [expr {[tcl::mathop::+ {*}[lmap point $io_points {
 # channel between the two southern slices, which passes under enc_term's
 # clock pin and the AXI corner, with a station about every trunk_pitch up
 # to the easternmost tap. Regions, partition pins and gates hang on the
-# nearest station, the column's regions on the first two.
+# station with the shortest way from the root (below).
 lassign [buffer_xy [$root_driver getInst]] root_x root_y
 set root_buffer [trunk_buffer $root_x $root_y $root_net]
 set stations [list [list $root_x $root_y [[$root_buffer findITerm Y] getNet] 0.0]]
@@ -390,7 +390,10 @@ puts "spine: [llength $stations] stations, $trunk_count buffers"
 
 # A branch leaves from the station with the shortest way from the root,
 # along the spine and then across, so that no branch runs back from a
-# station further east.
+# station further east. The way ties at every station west of the branch's
+# point, and the first of them is taken: at top 33's tree every branch left
+# from the root's buffer (fanout 25) and ran east on buffers of its own,
+# and the spine's stations drove only the next one.
 proc nearest_station {x y} {
     global stations
     set best ""
