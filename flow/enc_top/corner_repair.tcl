@@ -36,7 +36,7 @@ read_db $::env(REPAIR_INPUT)
 set report $::env(REPAIR_REPORT)
 set tag [dict get {slow SS fast FF} $repair_corner]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+set_routing_adjustments
 
 # The port budgets count from the routed clock tree, so the SDC is read
 # again on the global route's parasitics, or after the extracted ones.

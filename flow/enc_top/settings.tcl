@@ -158,6 +158,19 @@ set scan_lengths_before [apply {{folder} {
 # rip-up passes; 0.10 leaves the router the tracks that are there.
 set routing_adjustment 0.10
 
+# M7 keeps all its tracks. Over the partitions it is the top's only layer,
+# so its wires there run straight from channel to channel, with no pins
+# and no turns, and the window bus alone takes about 4.5 of the 8 to 9 M7
+# tracks in each gcell. With 10% held back the router saw 7 or 8, found
+# the slices' west ends full, and sent window bus nets round through the
+# gap beside the serializer, the column and the north channel (one net,
+# from its driver at x 97 um to pins at x 91 to 96 um, ran about 400 um
+# out of its way), where they met io_reg's wires and the window copy's.
+# Top 44's clock tree database, routed again: overflow 150 -> 42 gcell
+# edges, global route 4,433 -> 1,923 s; top 53, from its own floorplan:
+# 3 gcell edges (tops 50 and 53).
+set layer_adjustments {M7 0.0}
+
 # Detailed route. Top 12's passes came down to 40 violations by pass 13
 # and stayed there, each pass taking about 2.5 minutes, so the router stops
 # after pass 20; what is left needs a repair on the routed database.

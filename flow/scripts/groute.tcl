@@ -7,13 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
-# A level may hold back more of some layers (layer_adjustments: layer value ...)
-if {[info exists layer_adjustments]} {
-    foreach {layer value} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $value
-    }
-}
+set_routing_adjustments
 file mkdir $build_dir/reports
 set report $build_dir/reports/6_2_groute
 

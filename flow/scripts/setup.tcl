@@ -96,6 +96,19 @@ proc write_stage {name} {
     write_db $build_dir/$name.odb
 }
 
+# Capacity that the global router holds back: routing_adjustment on every
+# layer, and a level's own figure for some layers (layer_adjustments:
+# layer value ...)
+proc set_routing_adjustments {} {
+    global top_routing_layer routing_adjustment layer_adjustments
+    set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+    if {[info exists layer_adjustments]} {
+        foreach {layer value} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $value
+        }
+    }
+}
+
 proc block {} {
     return [ord::get_db_block]
 }
