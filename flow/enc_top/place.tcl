@@ -763,6 +763,63 @@ proc channel_y {channel index} {
     return [expr {$y0 + 0.5 + 0.27 * ($index % $rows)}]
 }
 
+# The termination hold registers themselves stand in those channels. Global
+# placement left them in the channel between slices 0 and 1, between
+# enc_term's trm_data pins and their loads in the west, so that their
+# inputs ran west along that channel with the window copy and the trunk
+# (top 50: 304 of the 404 wires across it at x = 245 um came to a hold
+# register, and the layer assignment overflowed M4 there by one track in
+# 38 gcells). The placement buffers on its nets go, and each register
+# moves, with the inverter that feeds its data gate, to the place of its
+# corridor's first buffer, one channel in three in turn: its input comes
+# up over enc_term on M7 and west along that channel, its data gate's wire
+# goes on west, and only the wire to its window gate, which stays in the
+# channel between slices 0 and 1, crosses the slices below it on M7, as
+# the corridor's wires crossed them above. On top 53's global placement
+# the global route then ended with no overflow, in 801 s (top 53: 3 gcell
+# edges, 2,134 s; top 54).
+set hold_registers {}
+foreach register [matching_insts {u_input/term_hold*}] {
+    lassign [$register getLocation] rx ry
+    lappend hold_registers [list [microns $rx] $register]
+}
+set hold_index 0
+set hop_x 0
+set hold_buffers 0
+foreach entry [lsort -real -index 0 $hold_registers] {
+    lassign $entry rx register
+    if {$rx < $stack_west + $hold_mouth_reach} {
+        set hop_x $rx
+    } else {
+        set hop_x [expr {min(max($rx, $hop_x + $corridor_pitch), $stack_east - 4.0)}]
+    }
+    set channel [lindex [list $channel12 $channel23 $channel3n] [expr {$hold_index % 3}]]
+    set y [channel_y $channel [expr {$hold_index / 3}]]
+    incr hold_buffers [bypass_buffers [concat [list [[$register findITerm D] getNet]] [signal_nets $register outputs]]]
+    $register setLocation [dbu $hop_x] [dbu $y]
+    dict set moved [$register getName] 1
+    set x [expr {$hop_x + [microns [[$register getMaster] getWidth]]}]
+    foreach net [signal_nets $register outputs] {
+        foreach load [leaf_loads $net] {
+            if {[is_flop [$load getMaster]] || [dict exists $moved [$load getName]]} continue
+            set window_load 0
+            foreach output [signal_nets $load outputs] {
+                foreach leaf [leaf_loads $output] {
+                    if {[string match u_window/* [$leaf getName]]} {
+                        set window_load 1
+                    }
+                }
+            }
+            if {$window_load} continue
+            $load setLocation [dbu $x] [dbu $y]
+            dict set moved [$load getName] 1
+            set x [expr {$x + [microns [[$load getMaster] getWidth]]}]
+        }
+    }
+    incr hold_index
+}
+puts "hold registers: $hold_index moved into the channels above slice 1, $hold_buffers placement buffers taken off their nets"
+
 set hold_flows {}
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
