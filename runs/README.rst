@@ -90,6 +90,11 @@ top 43    enc_top        clock tree: trial     17,714   26,948   4,629   62.0  -
 top 44    enc_top        global route: stopped 17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           150      n/a   4,433  enc_top_cts_6.rst
 top 45    enc_top        global route: trial   17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           169      n/a   4,323  enc_top_cts_6.rst
 top 46    enc_top        clock tree            17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           n/r      n/a   425    enc_top_cts_6.rst
+top 50    enc_top        global route: trial   17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           42       n/a   1,923  enc_top_groute_2.rst
+top 51    enc_top        global route: trial   17,714   26,373   4,584   62.0  -63.8     -8,525     n/r           67       n/a   5,050  enc_top_groute_2.rst
+top 52    enc_top        global route: trial   17,714   26,011   4,508   61.9  -79.1     -6,236     n/r           98       n/a   2,541  enc_top_groute_2.rst
+top 53    enc_top        global route: stopped 17,714   26,176   4,521   61.9  -113.5    -8,510     n/r           3        n/a   2,134  enc_top_groute_2.rst
+top 54    enc_top        global route: stopped 17,714   27,175   4,840   62.2  -68.7     -25,239    n/r           0        n/a   801    enc_top_groute_2.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -130,3 +135,9 @@ and TNS are the clock tree stage's with the platform's clock wire estimate. The 
 and 18 is that of their global route stages after 30 iterations, which stopped with it (GRT-0116),
 and their Time that stage's; the Overflow of tops 20 and 21 is a bounded probe's and their Time the clock tree stage's. Top 19 was a
 trial and is not kept.
+Tops 50 to 55 are global route trials (``enc_top_groute_2.rst``); their WNS and TNS are the clock
+tree stage's, their Overflow the global router's total after 30 iterations at most, and their Time
+the global route's own. Tops 50 and 51 route top 44's clock tree database again; tops 52, 53 and 55
+are built by the committed stages from the floorplan, and top 54 is placed by the placement hook of
+commit 95c653c on top 53's global placement. Top 54 was stopped in its hold repair once top 55, the
+same flow from its own floorplan, had routed without overflow.
