@@ -95,6 +95,7 @@ top 51    enc_top        global route: trial   17,714   26,373   4,584   62.0  -
 top 52    enc_top        global route: trial   17,714   26,011   4,508   61.9  -79.1     -6,236     n/r           98       n/a   2,541  enc_top_groute_2.rst
 top 53    enc_top        global route: stopped 17,714   26,176   4,521   61.9  -113.5    -8,510     n/r           3        n/a   2,134  enc_top_groute_2.rst
 top 54    enc_top        global route: stopped 17,714   27,175   4,840   62.2  -68.7     -25,239    n/r           0        n/a   801    enc_top_groute_2.rst
+top 55    enc_top        global route          17,714   27,154   4,835   62.2  -18.0     -258       +16.3 / +10.0 0        n/a   6,116  enc_top_groute_2.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -135,9 +136,11 @@ and TNS are the clock tree stage's with the platform's clock wire estimate. The 
 and 18 is that of their global route stages after 30 iterations, which stopped with it (GRT-0116),
 and their Time that stage's; the Overflow of tops 20 and 21 is a bounded probe's and their Time the clock tree stage's. Top 19 was a
 trial and is not kept.
-Tops 50 to 55 are global route trials (``enc_top_groute_2.rst``); their WNS and TNS are the clock
+Tops 50 to 54 are global route trials (``enc_top_groute_2.rst``); their WNS and TNS are the clock
 tree stage's, their Overflow the global router's total after 30 iterations at most, and their Time
-the global route's own. Tops 50 and 51 route top 44's clock tree database again; tops 52, 53 and 55
+the global route's own. Top 55's row gives its whole global route stage with the repair by corner:
+WNS and TNS at SS and hold at SS and FF from the stage's sessions of one corner, and the stage's
+Time. Tops 50 and 51 route top 44's clock tree database again; tops 52, 53 and 55
 are built by the committed stages from the floorplan, and top 54 is placed by the placement hook of
 commit 95c653c on top 53's global placement. Top 54 was stopped in its hold repair once top 55, the
 same flow from its own floorplan, had routed without overflow.

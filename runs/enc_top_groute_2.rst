@@ -46,6 +46,7 @@ top 52    the committed stages from the floorplan, every SRAM turned by 180     
           degrees (pins east), M7 as top 50
 top 53    the committed stages from the floorplan, M7 as top 50                  3          2,134
 top 54    top 53's global placement, hold registers in the corridor's channels   0          801
+top 55    the committed stages from the floorplan (commit 95c653c)              0          653
 ========= ====================================================================== ========== ========
 
 - Tops 47 to 49 gave the regions an adjustment of zero. The router applies a region's adjustment as a
@@ -72,3 +73,31 @@ top 54    top 53's global placement, hold registers in the corridor's channels  
 
 Kept: M7 holds nothing back (``flow/enc_top/settings.tcl``, commit d8f45f1) and the hold registers in
 the corridor's channels (commit 95c653c).
+
+Top 55: the whole stage
+=======================
+
+Top 55 was built by ``make`` from the floorplan at commit 95c653c, at eight threads (placement 1,165
+s, clock tree 599 s). Its global route ended with no overflow in 653 s, no guide on M5 or M6 lies
+wholly over a partition (``6_2_groute.blocked_guides.rpt``), and M7 over slices 0 to 2 is 72% used.
+It is the first top whose global route stage ran to its end with the repair by corner (6,116 s in
+all). The sessions of one corner report (``6_2_groute.slow.figures``, ``6_2_groute.fast.figures``):
+
+========================= ============== =============== ================ ================
+Step                      Setup WNS      Setup endpoints Hold WNS         Slew misses
+========================= ============== =============== ================ ================
+two-corner repair, SS     -24.5 ps       112             -378.8 ps        36
+setup at SS               -23.9 ps       109             -378.8 ps        24
+hold at FF                +133.5 ps (FF) 0               -249.4 -> +10.0  0
+final at SS               -18.0 ps       48              +16.3 ps         24
+report at FF              +138.7 ps      0               +10.0 ps         0
+========================= ============== =============== ================ ================
+
+The three hold misses before the FF session are the registers on the serializer's status outputs,
+launched at its ``word_clk`` pin about 560 ps before their own clock; the hold session buffered
+them. The 48 setup misses at SS are the framer's paths from ``fr_sof`` into ``io_reg``'s data bits
+(-18.0 ps at ``io_reg[25]``, then -17.0 and -14.2 ps), and the 24 slew misses are window bus drivers
+in ``u_window`` (364.4 ps at most against 320 ps). On its clock tree database the project's clock
+check reads 530.8 to 595.4 ps at SS, skew 64.6 ps, 0.4 ps over the insertion limit at ``io_reg``, and
+passes at FF (estimate: placement parasitics, clock wires as M5).
+
