@@ -96,6 +96,8 @@ top 52    enc_top        global route: trial   17,714   26,011   4,508   61.9  -
 top 53    enc_top        global route: stopped 17,714   26,176   4,521   61.9  -113.5    -8,510     n/r           3        n/a   2,134  enc_top_groute_2.rst
 top 54    enc_top        global route: stopped 17,714   27,175   4,840   62.2  -68.7     -25,239    n/r           0        n/a   801    enc_top_groute_2.rst
 top 55    enc_top        global route          17,714   27,154   4,835   62.2  -18.0     -258       +16.3 / +10.0 0        n/a   6,116  enc_top_groute_2.rst
+top 55r   enc_top        route                 17,714   27,154   4,835   62.2  -65.1     -8,339     +3.2 / -34.4  0        8     7,750  enc_top_route_3.rst
+top 55e   enc_top        ECO: not converged    17,714   30,611   n/a     n/a   -64.6     -5,141     n/r / -11.8   0        2,252 17,019 enc_top_route_3.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -144,3 +146,8 @@ Time. Tops 50 and 51 route top 44's clock tree database again; tops 52, 53 and 5
 are built by the committed stages from the floorplan, and top 54 is placed by the placement hook of
 commit 95c653c on top 53's global placement. Top 54 was stopped in its hold repair once top 55, the
 same flow from its own floorplan, had routed without overflow.
+Top 55r is top 55's detailed route, and top 55e its ECO. Top 55r's WNS, TNS and hold are the flat
+timing over the three levels in mode func on the route's extracted wires, before the ECO, and its
+Time is the router's; top 55e's are the top's one-corner sessions on the ECO's database and SPEF,
+its Placed cells the ECO's instances less the physical ones, its DRC the reroute's last count, and
+its Time the stage's. Neither reached the final stage, so neither is a sign-off figure.
