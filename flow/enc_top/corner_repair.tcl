@@ -8,7 +8,7 @@ set repair_step $::env(REPAIR_STEP)
 if {$repair_step eq "report"} {
     set repair_corner $::env(REPAIR_CORNER)
 } else {
-    set repair_corner [dict get {setup slow hold fast final slow} $repair_step]
+    set repair_corner [dict get {clock slow setup slow hold fast final slow} $repair_step]
 }
 if {$repair_corner ni {slow fast}} {
     error "corner_repair.tcl: unknown corner $repair_corner"
@@ -126,6 +126,9 @@ if {$routed} {
     set routed_setup [list -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering]
     global_route -start_incremental
     switch $repair_step {
+        clock {
+            source flow/enc_top/clock_eco.tcl
+        }
         setup {
             repair_timing {*}$routed_setup
         }
@@ -133,7 +136,9 @@ if {$routed} {
             repair_timing -hold -hold_margin $hold_margin -setup_margin 0
         }
         final {
-            repair_timing {*}$routed_setup
+            if {$eco_setup_repair} {
+                repair_timing {*}$routed_setup
+            }
             repair_timing -hold -hold_margin $hold_margin -setup_margin 0
         }
         report {}

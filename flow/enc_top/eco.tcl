@@ -5,8 +5,9 @@
 # global_route -start_incremental. This session holds both corners, where
 # axi_clk gets the wrong corner's source latency (settings.tcl,
 # corner_repair), so the repair runs in sessions of one corner
-# (corner_repair.tcl) on a copy of the database: setup at SS, hold at FF,
-# then setup and hold again at SS. Their netlist is then copied back here,
+# (corner_repair.tcl) on a copy of the database: the trunk's delay buffers
+# at SS, setup at SS where the level asks for it, hold at FF, then setup
+# (where asked) and hold again at SS. Their netlist is then copied back here,
 # and flow/scripts/eco.tcl places, repairs the slew and reroutes what changed.
 
 if {!$corner_repair} {
@@ -27,7 +28,15 @@ proc repair_session {step input output} {
     set ::env(REPAIR_NETLIST) $netlist
     exec openroad -no_init -threads [ord::thread_count] -exit flow/enc_top/corner_repair.tcl >@ stdout 2>@ stderr
 }
-repair_session setup $copy                        $build_dir/6_4_eco.setup.odb
+# The trunk's delay buffers first (clock_eco.tcl), so that hold is repaired
+# on the clock as it will stand; setup repair only where the level asks for
+# it (settings.tcl, eco_setup_repair).
+repair_session clock $copy $build_dir/6_4_eco.clock.odb
+if {$eco_setup_repair} {
+    repair_session setup $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.setup.odb
+} else {
+    file copy -force $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.setup.odb
+}
 repair_session hold  $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb
 repair_session final $build_dir/6_4_eco.hold.odb  $build_dir/6_4_eco.repaired.odb
 
@@ -110,4 +119,4 @@ foreach net [[block] getNets] {
     }
 }
 puts "repair by corner copied back: $added instances added, $resized resized, $removed removed"
-file delete $copy $netlist $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb $build_dir/6_4_eco.repaired.odb
+file delete $copy $netlist $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb $build_dir/6_4_eco.repaired.odb

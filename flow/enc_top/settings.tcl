@@ -119,6 +119,32 @@ set port_buffer_reach 80
 set corner_repair   1
 set eco_full_repair 0
 
+# The ECO's setup repair on the routed wires sizes and swaps pins only
+# (corner_repair.tcl). On top 55 it took setup at SS from -63.6 to -61.5 ps
+# with 256 cells resized and pins swapped on 114, most of them on the
+# framer's select and decode nets above the serializer, where the wiring is
+# densest; the reroute of their nets ended with 2,252 violations, 1,581 of
+# them there. The ECO of the routed top therefore repairs hold only, and
+# setup stays as the route left it but for the threshold swaps.
+set eco_setup_repair 0
+
+# Top 55's ECO reroute stopped twice with DRT-1231 at the scan pins of
+# registers (u_merge return_data[420] SE, u_input io_reg[283] SI), and each
+# stop cost a first pass over the whole die (about 25 minutes). Its new and
+# resized cells had been legalized against their neighbours; they now keep
+# one site free on each side (flow/scripts/eco.tcl, eco_cell_padding).
+set eco_cell_padding 1
+
+# The ECO sets the trunk's delay buffers again on the extracted wires
+# (clock_eco.tcl) so that every branch's latest pin stays within this
+# insertion from the word_clk pin at SS, 5 ps under the 595 ps limit for
+# the clock nets that the ECO routes again. A partition's registers stand
+# behind its clock pin by the least, mean and most insertion that the
+# project's clock check over the three levels read on top 55's routed
+# database at SS (slice 9 and term 11 inside; a development run).
+set clock_eco_insertion 590.0
+set partition_insertion {enc_slice {168.2 175.8 194.0} enc_term {204.7 217.1 235.6}}
+
 # Design repair on the routed wires: top 12r's routed wires left 204 window
 # outputs over the 320 ps slew limit at SS, up to 472 ps.
 set eco_design_repair 1

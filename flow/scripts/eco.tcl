@@ -188,7 +188,25 @@ foreach inst [[block] getInsts] {
         lappend locked $inst
     }
 }
+# A level may keep new and resized cells a few sites from their neighbours
+# (eco_cell_padding), so that the pins of the cells beside them keep their
+# access points in the reroute.
+set padded {}
+if {[info exists eco_cell_padding] && $eco_cell_padding > 0} {
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            lappend padded [$inst getName]
+        }
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances [get_cells $padded] -left $eco_cell_padding -right $eco_cell_padding
+    }
+    puts "[llength $padded] new or resized cells padded by $eco_cell_padding sites"
+}
 detailed_placement
+if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
