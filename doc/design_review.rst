@@ -90,7 +90,11 @@ The table below lists the findings.
      - medium
      - The divider register drives the enable of a clock gate on the root clock, so the AXI branch
        carries only the gate's delay and is built to land on the word_clk mean.
-     - Top clock tree run and the insertion and skew script over both clocks and both levels.
+     - The project's clock check over both clocks and both levels on the routed top 55f
+       (``runs/clock_tree_enc_top.rst``, ``runs/enc_top_route_4.rst``): 536.9 to 594.2 ps, skew
+       57.3 ps at SS, ``axi_clk`` at 537.2 to 578.5 ps; 324.6 to 408.0 ps, skew 83.5 ps at FF; hold
+       met at FF in func in the flat timing. The sign-off command's clock slew at TT (73.7 ps
+       against 60 ps at four termination hold registers) is still open.
    * - DR-9
      - Two frames that differ only in position 59 or 60 get the same tail syndrome when it is
        taken from position 58, yet the bits of those positions reach the sums of positions 61 to

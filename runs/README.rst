@@ -98,6 +98,7 @@ top 54    enc_top        global route: stopped 17,714   27,175   4,840   62.2  -
 top 55    enc_top        global route          17,714   27,154   4,835   62.2  -18.0     -258       +16.3 / +10.0 0        n/a   6,116  enc_top_groute_2.rst
 top 55r   enc_top        route                 17,714   27,154   4,835   62.2  -65.1     -8,339     +3.2 / -34.4  0        8     7,750  enc_top_route_3.rst
 top 55e   enc_top        ECO: not converged    17,714   30,611   n/a     n/a   -64.6     -5,141     n/r / -11.8   0        2,252 17,019 enc_top_route_3.rst
+top 55f   enc_top        ECO, GDS, sign-off    17,714   30,269   4,929   62.3  -68.8     -6,633     met / met     0        6     5,835  enc_top_route_4.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -151,3 +152,8 @@ timing over the three levels in mode func on the route's extracted wires, before
 Time is the router's; top 55e's are the top's one-corner sessions on the ECO's database and SPEF,
 its Placed cells the ECO's instances less the physical ones, its DRC the reroute's last count, and
 its Time the stage's. Neither reached the final stage, so neither is a sign-off figure.
+Top 55f is top 55's route taken through the ECO again with the flow of commit d576fda (the trunk's
+delay buffers set again on the extracted wires, hold repair only), then the final stage, GDS and a
+whole sign-off run: its WNS, TNS and hold are the sign-off command's in mode func (hold met at SS,
+TT and FF), its Placed cells and Util the layout check's, its Area the sign-off command's, its DRC
+the reroute's last count and its Time the ECO stage's.
