@@ -103,7 +103,7 @@ Mode  Corner Setup WNS    Setup TNS    Hold WNS     Hold TNS     Top 12r
 func  SS     -67.0        -6,038.1     +2.2         0            -149.3 / -8.9
 func  FF     +111.8       0            +0.7         0            +78.6 / -16.1
 shift SS     -37.6        -82.1        -31.1        -696.1       -123.2 / -34.5
-shift FF     n/a          n/a          -45.3        -1,837.0     +414.7 / -31.4
+shift FF     +476.0       0            -45.3        -1,837.0     +414.7 / -31.4
 ===== ====== ============ ============ ============ ============ ===========================
 
 - func, SS: the 20 worst endpoints are all ``io_reg``'s data bits, from ``fr_sof`` (-67.0 ps at
