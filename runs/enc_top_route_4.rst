@@ -124,7 +124,8 @@ shift FF     +476.0       0            -45.3        -1,837.0     +414.7 / -31.4
 
 Layout check: passes (SLVT 0%, enc_top 62.3% with macros, channels at most 12.00 um).
 
-Scan shift through the three levels' final netlists (``tests/scan/run.sh``): see the run table.
+Scan shift through the three levels' final netlists (``tests/scan/run.sh``): all eight chains
+shift with their expected lengths (``runs/scan_enc_top.rst``).
 
 Sign-off
 ========
@@ -141,7 +142,15 @@ electrical. Its check lines are in ``runs/enc_top_signoff.txt``.
 - levels: ``enc_slice``'s record in ``build/signoff`` was made before the top's RTL changed at commit
   1cc88cf (``rtl/slot_sched.v``, ``rtl/input_stage.v``, ``rtl/enc_top.v``, which the slice's run reads
   for the top's bench), and the ``enc_term`` row has nothing left to fail (term 11 passes). The row
-  is removed and the slice's run made again on the present RTL (run table).
+  is removed and the slice's run made again on the present RTL.
+
+Run again after it: ``signoff run signoff/enc_slice.toml -j 8 --record``: SIGNOFF PASS, 27 checks
+(``runs/enc_slice_signoff.txt``); then the top with ``--only levels`` (pass, 2 of 2) and ``--only
+macros,drc`` (macros pass, 19 of 19; drc was stopped unfinished at the session's end after 59 of its
+231 windows, so drc stands on the whole run, where its three other items passed). The scan shift
+through the three levels' final netlists passes on all eight chains (``runs/scan_enc_top.rst``,
+1,285 s). The rest of the whole run:
+
 - slack: setup -68.8 ps at SS in func (``fr_sof`` to ``io_reg[119]``, 331 endpoints), -37.6 ps at SS
   in shift; hold in shift -24.6 ps (SS), -40.5 ps (TT), -47.3 ps (FF) at the AXI registers. Hold in
   func is met at every corner.
