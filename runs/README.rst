@@ -99,6 +99,7 @@ top 55    enc_top        global route          17,714   27,154   4,835   62.2  -
 top 55r   enc_top        route                 17,714   27,154   4,835   62.2  -65.1     -8,339     +3.2 / -34.4  0        8     7,750  enc_top_route_3.rst
 top 55e   enc_top        ECO: not converged    17,714   30,611   n/a     n/a   -64.6     -5,141     n/r / -11.8   0        2,252 17,019 enc_top_route_3.rst
 top 55f   enc_top        ECO, GDS, sign-off    17,714   30,269   4,929   62.3  -68.8     -6,633     met / met     0        6     5,835  enc_top_route_4.rst
+top 55g   enc_top        ECO: stopped          17,714   n/r      n/a     n/a   -57.4     -3,826     +6.3 / +5.1   0        n/r   12,380 enc_top_route_5.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -157,3 +158,8 @@ delay buffers set again on the extracted wires, hold repair only), then the fina
 whole sign-off run: its WNS, TNS and hold are the sign-off command's in mode func (hold met at SS,
 TT and FF), its Placed cells and Util the layout check's, its Area the sign-off command's, its DRC
 the reroute's last count and its Time the ECO stage's.
+Top 55g is top 55's route taken through the ECO with the wires step of ``flow/enc_top/wire_eco.tcl``
+added after the clock step; it was stopped in its reroute. Its WNS and TNS are the slow corner's
+session after the step and its hold the two repair sessions', all with the new repeaters' wires not
+yet extracted, so none is a routed or sign-off figure; its Time runs from the stage's start to the
+stop.

@@ -8,7 +8,7 @@ set repair_step $::env(REPAIR_STEP)
 if {$repair_step eq "report"} {
     set repair_corner $::env(REPAIR_CORNER)
 } else {
-    set repair_corner [dict get {clock slow setup slow hold fast final slow} $repair_step]
+    set repair_corner [dict get {clock slow wires slow setup slow hold fast final slow} $repair_step]
 }
 if {$repair_corner ni {slow fast}} {
     error "corner_repair.tcl: unknown corner $repair_corner"
@@ -128,6 +128,9 @@ if {$routed} {
     switch $repair_step {
         clock {
             source flow/enc_top/clock_eco.tcl
+        }
+        wires {
+            source flow/enc_top/wire_eco.tcl
         }
         setup {
             repair_timing {*}$routed_setup

@@ -31,11 +31,19 @@ proc repair_session {step input output} {
 # The trunk's delay buffers first (clock_eco.tcl), so that hold is repaired
 # on the clock as it will stand; setup repair only where the level asks for
 # it (settings.tcl, eco_setup_repair).
+# Then, where the level asks for it (eco_wire_repair), the repeaters on the
+# framer's long wires and the hold buffers over the shift bound
+# (wire_eco.tcl).
 repair_session clock $copy $build_dir/6_4_eco.clock.odb
-if {$eco_setup_repair} {
-    repair_session setup $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.setup.odb
+if {$eco_wire_repair} {
+    repair_session wires $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.wires.odb
 } else {
-    file copy -force $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.setup.odb
+    file copy -force $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.wires.odb
+}
+if {$eco_setup_repair} {
+    repair_session setup $build_dir/6_4_eco.wires.odb $build_dir/6_4_eco.setup.odb
+} else {
+    file copy -force $build_dir/6_4_eco.wires.odb $build_dir/6_4_eco.setup.odb
 }
 repair_session hold  $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb
 repair_session final $build_dir/6_4_eco.hold.odb  $build_dir/6_4_eco.repaired.odb
@@ -119,4 +127,4 @@ foreach net [[block] getNets] {
     }
 }
 puts "repair by corner copied back: $added instances added, $resized resized, $removed removed"
-file delete $copy $netlist $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb $build_dir/6_4_eco.repaired.odb
+file delete $copy $netlist $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.wires.odb $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb $build_dir/6_4_eco.repaired.odb

@@ -145,6 +145,31 @@ set eco_cell_padding 1
 set clock_eco_insertion 590.0
 set partition_insertion {enc_slice {168.2 175.8 194.0} enc_term {204.7 217.1 235.6}}
 
+# Repeaters on the framer's long wires and hold buffers over the shift
+# bound (wire_eco.tcl), off: on top 55's route (top 55g, a development run,
+# runs/enc_top_route_5.rst) the step put 157 repeaters on the last stages
+# into io_reg (setup at SS in its session -70.2 -> -57.4 ps, with the new
+# wires not yet extracted) and took 6 hold buffers out; with them the
+# ECO's incremental global route took 4,215 s (top 55f: 391 s) and the
+# reroute stopped three times with DRT-1231 at u_merge's scan pins, never
+# below 7,750 violations, and was stopped after 3.4 hours.
+set eco_wire_repair 0
+# Where it is on, the worst path into each io_reg data bit with a setup
+# slack at SS below eco_repeat_slack ps gets a repeater every
+# eco_repeat_reach um on each stage longer than that.
+set eco_repeat_ends  {u_input/io_reg*/D}
+set eco_repeat_slack 10.0
+set eco_repeat_reach 100.0
+set eco_repeat_cell  BUFx6f_ASAP7_75t_L
+# and the hold buffers on the serializer's status paths brought back within
+# the shift mode's bound of one word period from the macro's word_clk pin
+# (the SDC), with 35 ps for the register's setup and 5 ps of margin.
+set eco_bounded_ends {u_axi_regs/fault_q*/D u_axi_regs/ready_q*/D u_clk_rst/u_lock_sync/stage1_q*/D}
+set eco_bound        941.0
+set eco_bound_from   u_serdes/word_clk
+set eco_bound_setup  35.0
+set eco_setup_margin_bound 5.0
+
 # Design repair on the routed wires: top 12r's routed wires left 204 window
 # outputs over the 320 ps slew limit at SS, up to 472 ps.
 set eco_design_repair 1
