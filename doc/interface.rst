@@ -15,7 +15,8 @@ pipeline are given in the specification (Adamant-FEC encoder specification).
 
 All times below are in cycles of ``word_clk`` (0.941 ns) unless stated otherwise. A signal is
 sampled on the rising edge that ends a cycle. "Cycle t" of a port means the cycle in which the
-value is present at the pin.
+value is present at the pin. For the asynchronous inputs ``rst_n``, ``aresetn`` and ``pll_lock``,
+it is the cycle at whose end their synchronizer first samples the new value.
 
 2. Top-level ports
 ==================
@@ -43,10 +44,12 @@ scan_out      out   8      Scan chain outputs
 2.2 Framer
 ----------
 
-The framer drives one 512-bit word per cycle on the schedule of section 5 of the specification.
+The framer drives one 512-bit word per cycle on the schedule of section 3 of the specification.
 Its inputs are timed against ``wclk_out``. They are captured by ``io_reg`` at the mean
 clock arrival, so the framer launches from ``wclk_out`` and the inputs must be stable from 425 ps
-after that edge until the next one.
+after that edge until the next one. After a core reset the framer inputs are ignored in the cycle in
+which the later of ``rst_n`` and ``pll_lock`` rises and in the two cycles after it, and ``fr_sof`` is
+taken from the third cycle after the rise.
 
 ============= ===== ====== ====================================================================
 Port          Dir   Width  Description
@@ -161,7 +164,14 @@ mat_rdata     out   128    With ``mat_ack`` of a read: the data read
 The product rules are given in section 4 of the specification. The partition accepts a product
 and a matrix access only while ``rst_n`` is high. ``trm_valid`` rises 131 cycles after the
 ``tail_valid`` that started the product. When ``trm_flush`` and ``tail_valid`` are high in the same
-cycle, the flush wins and the tail syndrome is dropped. The matrix interface behaves as follows.
+cycle, the flush wins and the tail syndrome is dropped.
+
+``trm_flush``, or ``trm_en`` low, in cycle F takes ``trm_valid`` low from cycle F + 2. A product that
+finishes in cycle F + 1 is shown in that cycle only. A ``tail_valid`` in cycle T takes ``trm_valid``
+low from cycle T + 2. A ``tail_valid`` while a product is in progress abandons it and starts a
+product on the new syndrome.
+
+The matrix interface behaves as follows.
 
 - A request is taken in cycle R, the cycle in which ``mat_req`` is high, only if ``rst_n`` is high
   in cycle R. A request made while ``rst_n`` is low is ignored.
@@ -195,7 +205,7 @@ tx_sof        in    1      ``tx_data`` holds word 0 of round 0, chain 0
 lane_en       in    4      Lane enables (register CTRL.LANE_EN, one ``word_clk`` cycle later)
 prbs_en       in    1      Test pattern enable (register CTRL.PRBS_EN, one ``word_clk`` cycle later)
 pll_lock      out   1      PLL locked
-tx_ready      out   1      Serializer ready to transmit
+tx_ready      out   1      High while the PLL is locked and a lane is enabled
 tx_fault      out   1      Serializer fault
 VDDP          inout 1      0.7 V serializer supply, on its own bumps
 VSS           inout 1      Ground
@@ -217,8 +227,8 @@ the first ``fr_sof`` word, and high in every cycle after it until the next core 
 5.1 Register map
 ----------------
 
-The register file answers every access on its own, in the ``aclk_out`` domain. Addresses not
-listed read as zero and ignore writes, with an OKAY response. The table below gives the map.
+The register file answers every access on its own, in the ``aclk_out`` domain. The table below
+gives the map.
 
 ====== =============== ====== ========== ============ ==========================================
 Offset Name            Access Reset      Domain       Fields
@@ -243,20 +253,26 @@ Offset Name            Access Reset      Domain       Fields
 0x05C  MAT_DATA3       RW     0x00000000 AXI          Bits 127:96
 ====== =============== ====== ========== ============ ==========================================
 
-STATUS.CORE_RST is 1 while the core reset is asserted (``rst_n`` low, or ``pll_lock`` low, or the
-core reset synchronizer not yet released). STATUS.PLL_LOCK, TX_READY and TX_FAULT follow the macro
-pins. STATUS.SYNCED is 1 once the schedule has followed an ``fr_sof`` since the last core reset.
+Bits not listed read as zero and ignore writes. A write to a read-only register is answered with
+OKAY and has no effect. An address not listed reads as zero and answers OKAY to a write with all
+strobes set, which has no effect.
+
+STATUS.CORE_RST shows the core reset (``rst_n`` or ``pll_lock`` low, through their synchronizers),
+which follows ``pll_lock`` one cycle after STATUS.PLL_LOCK does. STATUS.PLL_LOCK, TX_READY and
+TX_FAULT follow the macro pins. STATUS.SYNCED is 1 once the schedule has followed an ``fr_sof``
+since the last core reset.
 
 The counters saturate at 0xFFFF and are cleared by the core reset. Each counter event sets its
 IRQ_STATUS bit. IRQ_STATUS.TX_FAULT is set while ``tx_fault`` is high and IRQ_STATUS.LOCK_LOST when
 ``pll_lock`` falls. ``axi_irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. An event that
-occurs while the AXI reset is asserted is not recorded.
+occurs while the AXI reset is asserted is not recorded. An event that sets a bit at the edge at which
+a write clears it leaves the bit set.
 
 A write of MAT_CMD with bit 0 set writes MAT_DATA0 to MAT_DATA3 into SRAM MAT_ADDR[10:8] at address
 MAT_ADDR[7:0]. A write with bit 1 set reads that SRAM word into MAT_DATA0 to MAT_DATA3. A write with
-both bits or neither bit set is answered with SLVERR and has no effect. When AUTO_INC is set, an
-access that is answered OKAY increments MAT_ADDR[7:0] (modulo 256, the SRAM number unchanged).
-MAT_CMD reads as zero.
+both bits or neither bit set is answered with SLVERR and has no effect. Bits 31:2 are ignored.
+When AUTO_INC is set, an access that is answered OKAY increments MAT_ADDR[7:0] (modulo 256, the
+SRAM number unchanged). MAT_CMD reads as zero.
 
 5.2 Storage of the matrix
 -------------------------
@@ -267,36 +283,79 @@ SRAM m holds bits 128r+127:128r of column 2a + g of M. MAT_DATA0 bit 0 is bit 12
 5.3 Access outcomes
 -------------------
 
-Reads and writes are served one at a time. When a read address and a write address are both
-waiting, the write is served first. ``axi_awready`` and ``axi_wready`` are asserted together, only
-when both ``axi_awvalid`` and ``axi_wvalid`` are high, so a write is accepted in one cycle. The
-table below gives the outcome of each access by the state of the block when it arrives and until it
-completes.
+Reads and writes are served one at a time. The slave is idle while no ready is asserted, no
+response is waiting and no MAT_CMD is in progress. At an ``aclk_out`` edge at which the slave is
+idle, a write with ``axi_awvalid`` and ``axi_wvalid`` both high is chosen before a waiting read, and
+the chosen channel's ready is asserted in the next cycle. ``axi_awready`` and ``axi_wready`` are
+asserted together, so a write is accepted in one cycle. The table below gives the outcome of each
+access by the state of the block when it arrives and until it completes.
 
-========================================= ================ ==========================================
-Condition                                 Response         Effect
-========================================= ================ ==========================================
-AXI reset asserted                        none             No ready is asserted; nothing is accepted
-AXI-domain register                       OKAY             Made in the cycle of acceptance
-Counter read, core in reset on arrival    SLVERR           Read data zero
-Counter read, core reset asserts          SLVERR           Read data zero
-before completion
-MAT_CMD, core in reset on arrival         SLVERR           No SRAM access
-MAT_CMD, CTRL.TERM_EN = 1                 SLVERR           No SRAM access
-MAT_CMD, SRAM number > 5                  SLVERR           No SRAM access
-MAT_CMD, core reset asserts before the    SLVERR           No SRAM access
-SRAM access cycle
-MAT_CMD, core reset asserts after the     OKAY             The access was made
-SRAM access cycle
-MAT_CMD, otherwise                        OKAY             SRAM written, or MAT_DATA loaded
-========================================= ================ ==========================================
++-------------------------------------------+------------------+--------------------------------------------+
+| Condition                                 | Response         | Effect                                     |
++===========================================+==================+============================================+
+| AXI reset asserted                        | none             | No ready is asserted; nothing is accepted  |
++-------------------------------------------+------------------+--------------------------------------------+
+| AXI-domain register                       | OKAY             | Made in the cycle of acceptance            |
++-------------------------------------------+------------------+--------------------------------------------+
+| Counter read, core in reset on arrival    | SLVERR           | Read data zero                             |
++-------------------------------------------+------------------+--------------------------------------------+
+| Counter read, core reset asserts before   | SLVERR           | Read data zero                             |
+| completion                                |                  |                                            |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD, core in reset on arrival         | SLVERR           | No SRAM access                             |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD, CTRL.TERM_EN = 1                 | SLVERR           | No SRAM access                             |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD, SRAM number > 5                  | SLVERR           | No SRAM access                             |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD, core reset asserts before the    | SLVERR           | No SRAM access                             |
+| SRAM access cycle                         |                  |                                            |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD write, core reset asserts after   | OKAY             | SRAM written                               |
+| the SRAM access cycle                     |                  |                                            |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD read, core reset asserts after    | SLVERR           | MAT_DATA unchanged                         |
+| the SRAM access cycle, before the data    |                  |                                            |
+| returns                                   |                  |                                            |
++-------------------------------------------+------------------+--------------------------------------------+
+| MAT_CMD, otherwise                        | OKAY             | SRAM written, or MAT_DATA loaded           |
++-------------------------------------------+------------------+--------------------------------------------+
 
 Every accepted access is answered, whatever the core does, so an AXI master never waits for the
 core. A response is held until the master takes it (``axi_bready`` or ``axi_rready``). The core reset
 never clears an AXI-domain register. The AXI reset clears every AXI-domain register, drops a
-response that was not yet taken, and leaves the core running.
+response that was not yet taken, and leaves the core running. An AXI reset during an accepted
+MAT_CMD write leaves the SRAM word either old or new.
 
 A MAT_CMD made while CTRL.TERM_EN is 1, or with an SRAM number above 5, is passed to the
 termination partition, which refuses it (``mat_err``) without touching the SRAMs, and is answered
 with SLVERR. A write of CTRL that changes TERM_EN discards the product in progress and the held
 result, because the engine clears its state while ``trm_en`` is 0.
+
+6. Latencies
+============
+
+The table below gives the latencies that software and a testbench observe, in ``word_clk`` cycles
+from the cycle of the cause to the first cycle in which the result is present. An AXI access counts
+from the ``word_clk`` cycle that ends at the ``aclk_out`` edge that accepts it, and a read returns
+the value that its register holds in that cycle.
+
+===================================================== ================================ ======
+Cause                                                 Result                           Cycles
+===================================================== ================================ ======
+Overrun, underrun or termination error, input cycle   Its counter                      3
+Overrun, underrun or termination error, input cycle   Its IRQ_STATUS bit               4 to 5
+``fr_sof`` out of place, input cycle                  SOF_ERR_COUNT                    2
+``fr_sof`` out of place, input cycle                  IRQ_STATUS.SOF_ERR               3 to 4
+``fr_sof`` that synchronizes, input cycle             STATUS.SYNCED                    1
+``rst_n`` falling or rising                           STATUS.CORE_RST                  3
+Word 3 of position 60, input cycle                    ``tail_valid`` at ``enc_term``   8
+Write of IRQ_STATUS                                   Bits written as 1 cleared        1
+Write of CTRL                                         ``trm_en`` at ``enc_term``       1
+Write of CTRL                                         ``lane_en`` and ``prbs_en`` pins 2
+Change of IRQ_STATUS or IRQ_ENABLE                    ``axi_irq``                      2
+Access that starts no SRAM command                    Response valid                   1
+MAT_CMD write command, or one refused by ``enc_term`` Response valid                   7
+MAT_CMD read command                                  Response valid                   9
+MAT_CMD command ended by a core reset                 Response valid                   3 to 7
+===================================================== ================================ ======
