@@ -42,6 +42,7 @@ uncertainty_ns = [0.010, 0.030]
 name = "fr_*"
 modes = ["func"]
 input_ns = [0.0, 0.425]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -50,6 +51,7 @@ name = "axi_*"
 modes = ["func"]
 input_ns = [0.0, 0.941]
 output_ns = [0.0, 0.941]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -14,12 +14,12 @@
 # arrival is read on the extracted wires, in the measure of the project's
 # clock check (the midpoint of early and late arrival from the serializer's
 # word_clk pin), and delay buffers are taken out of or put into its chain
-# so that every branch's mean lands on one target, and io_stage, which the
-# tree holds behind the others for the framer's paths, keeps its offset
-# from them. The target is the latest one at which no branch's latest pin
-# passes clock_eco_insertion, within what the chains can give. The
-# framer's and AXI ports count from the clocks' mean arrival (the SDC), so
-# a shift common to every branch leaves their paths as they were.
+# so that every branch's mean lands on one target, and io_stage and
+# wclk_out's branch, which the tree holds behind and ahead of the others
+# for the framer's paths, keep their offsets from them. The target is the
+# latest one at which no branch's latest pin passes clock_eco_insertion,
+# within what the chains can give. aclk_out leaves from a leaf net of the
+# AXI registers, so it moves with them.
 #
 # With CLOCK_ECO_DRY set, the branches and what would be done are only
 # reported.
@@ -103,6 +103,7 @@ set origin [eco_midpoint [get_full_name [get_pins -of_objects $serializer -filte
 # feeds a region's local tree, a clock gate, a partition's clock pin or an
 # SRAM's clock pin. A partition's registers stand behind its pin by its
 # least, mean and most insertion (settings.tcl, partition_insertion).
+set forward_buffer [eco_net_driver [[[block] findBTerm wclk_out] getNet]]
 set branches {}
 set pads_seen 0
 foreach inst [[block] getInsts] {
@@ -140,7 +141,11 @@ foreach inst [[block] getInsts] {
     set below {0.0 0.0 0.0}
     foreach iterm [eco_loads $tail_net] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] && [string match fakeram* [$master getName]]} {
+        if {$forward_buffer ne "" && [$iterm getInst] eq $forward_buffer} {
+            set kind port
+            set name wclk_out
+            lappend pins [$forward_buffer getName]/Y
+        } elseif {[$master isBlock] && [string match fakeram* [$master getName]]} {
             set kind sram
             set name [[$iterm getInst] getName]
             lappend pins $name/[[$iterm getMTerm] getName]
@@ -206,30 +211,38 @@ report_branches "before" $figures
 # Target and changes
 # ---------------------------------------------------------------------------
 
-# io_stage's offset from the mean of the other branches' means is kept.
+# io_stage's and wclk_out's offsets from the mean of the other branches'
+# means are kept.
 set others {}
-set io_head ""
+set offsets {}
 dict for {head figure} $figures {
-    if {[string match "*(io_stage)" [dict get $branches $head name]]} {
-        set io_head $head
+    set branch [dict get $branches $head]
+    if {[string match "*(io_stage)" [dict get $branch name]] || [dict get $branch kind] eq "port"} {
+        dict set offsets $head 0.0
     } else {
         lappend others [dict get $figure mean]
     }
 }
-if {$io_head eq ""} {
+if {![llength [lsearch -all -glob [lmap head [dict keys $offsets] {dict get $branches $head name}] "*(io_stage)"]]} {
     error "clock_eco.tcl: no branch feeds io_reg"
 }
+if {![llength [lsearch -all -exact [lmap head [dict keys $offsets] {dict get $branches $head name}] wclk_out]]} {
+    error "clock_eco.tcl: no branch feeds wclk_out"
+}
 set others_mean [expr {[tcl::mathop::+ {*}$others] / double([llength $others])}]
-set io_offset [expr {[dict get $figures $io_head mean] - $others_mean}]
-puts [format "clock ECO: io_stage %+.1f ps from the other branches' mean" $io_offset]
+foreach head [dict keys $offsets] {
+    dict set offsets $head [expr {[dict get $figures $head mean] - $others_mean}]
+    puts [format "clock ECO: %s %+.1f ps from the other branches' mean" [dict get $branches $head name] \
+              [dict get $offsets $head]]
+}
 
 # Pads for a branch to move its mean to a target: positive takes pads out.
 # A branch never loses its last pad's input net's driver (the chain may
 # empty, the head then hangs on the station's net).
 proc pads_for {head target} {
-    global figures branches io_head io_offset
+    global figures branches offsets
     set figure [dict get $figures $head]
-    set want [expr {$head eq $io_head ? $target + $io_offset : $target}]
+    set want [expr {[dict exists $offsets $head] ? $target + [dict get $offsets $head] : $target}]
     set count [expr {int(round(([dict get $figure mean] - $want) / [dict get $figure step]))}]
     return [expr {min($count, [llength [dict get $branches $head chain]])}]
 }

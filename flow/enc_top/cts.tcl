@@ -39,10 +39,8 @@ set tree_only_clock word_clk_tree
 create_clock -name $tree_only_clock -period 941 [get_pins [$root_driver getName]]
 puts "tree root at [$root_driver getName]"
 
-# The forwarded clocks leave from a leaf of the register tree, at the
-# registers' mean arrival, so the framer's inputs count from io_reg's clock.
-set leaf_taps {}
-foreach port {wclk_out aclk_out} {
+# Forwarded clocks
+proc port_buffer {port} {
     set net [[[block] findBTerm $port] getNet]
     set buffer ""
     foreach iterm [$net getITerms] {
@@ -53,8 +51,15 @@ foreach port {wclk_out aclk_out} {
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
         error "$port has no port buffer"
     }
-    lappend leaf_taps [$buffer findITerm A]
+    return $buffer
 }
+
+# aclk_out leaves from a leaf of the AXI registers' tree. wclk_out gets a
+# branch of the trunk of its own and leaves forward_lead ahead of the
+# registers (cts_taps.tcl): the framer's inputs count from that pin, and
+# their paths into io_reg are the longest in the block.
+set leaf_taps [list [[port_buffer aclk_out] findITerm A]]
+set forward_buffer [port_buffer wclk_out]
 
 # The clock mux stays where placement put it, beside the serializer's
 # word_clk pin: in top 12r the tree builder took its output gate to the
@@ -253,13 +258,12 @@ proc buffer_xy {buffer} {
 # Register regions
 # ---------------------------------------------------------------------------
 
-# Every sink of the root net is taken off it. Registers, the forwarded
-# clock's port buffer and the SRAM clock pins are grouped by region around
-# seeds from the floorplan, each region gets a tap buffer at its centre,
-# and the tree builder makes a local tree under each tap. The partitions'
-# clock pins and the clock gates get tap buffers of their own, so that
-# each can be delayed to the common target after the tree is built
-# (flow/enc_top/cts_taps.tcl).
+# Every sink of the root net is taken off it. Registers and the SRAM clock
+# pins are grouped by region around seeds from the floorplan, each region
+# gets a tap buffer at its centre, and the tree builder makes a local tree
+# under each tap. The partitions' clock pins, the clock gates and
+# wclk_out's port buffer get branches of their own, so that each can be
+# delayed to its target after the tree is built (flow/enc_top/cts_taps.tcl).
 set stack_mid [expr {([lindex [box_of [lindex $slices 1]] 1] + $stack_north) / 2}]
 set axi_x 0.0
 set axi_y 0.0
@@ -293,7 +297,9 @@ foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst   [$iterm getInst]
     set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {$inst eq $forward_buffer} {
+        continue
+    } elseif {[string match ICG* [$master getName]]} {
         lappend gates $iterm
     } elseif {[$master isBlock] && [$master getName] in {enc_slice enc_term}} {
         lappend partitions $iterm
@@ -305,7 +311,7 @@ foreach iterm [$root_net getITerms] {
 
 # Seeds move to the centre of their registers a few times (Manhattan
 # distance), and a seed left without registers goes. The SRAM clock pins
-# and the forwarded clock's buffer join the nearest region.
+# join the nearest region.
 proc nearest_seed {x y seeds} {
     set best ""
     dict for {name point} $seeds {
@@ -458,6 +464,14 @@ foreach iterm [concat $partitions $gates] {
     lappend trunk_groups [list [$inst getName] $kind $head $iterm]
     puts [format "%-9s %-28s tap at %.1f %.1f" $kind [$inst getName] $x $y]
 }
+set forward_pin [$forward_buffer findITerm A]
+lassign [buffer_xy $forward_buffer] x y
+lassign [branch_to {*}[free_point $x [expr {$y - 3.0}]]] head tail
+$forward_pin disconnect
+$forward_pin connect [[$tail findITerm Y] getNet]
+lappend trunk_groups [list wclk_out port $head $forward_pin]
+puts [format "port      %-28s tap at %.1f %.1f" [$forward_buffer getName] $x $y]
+
 foreach iterm [$root_net getITerms] {
     if {$iterm ne $root_driver && ![string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
         error "[[$iterm getInst] getName] is still on the root net"

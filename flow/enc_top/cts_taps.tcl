@@ -5,10 +5,11 @@
 # Each branch of the trunk (flow/enc_top/cts.tcl) feeds a group: a register
 # region with its local tree, a partition's clock pin, whose registers come
 # partition_latency after it, a clock gate with its gated tree, or an SRAM's
-# clock pin on a branch of its own (below). Every
-# group is brought to the latest group's arrival at SS by delay buffers at
-# the head of its branch, and the region that holds io_reg io_lead ahead of
-# it (behind it where io_lead is below zero).
+# clock pin on a branch of its own (below), or wclk_out's port buffer.
+# Every group is brought to the latest group's arrival at SS by delay
+# buffers at the head of its branch, the region that holds io_reg io_lead
+# ahead of it (behind it where io_lead is below zero) and wclk_out
+# forward_lead ahead of it.
 
 # With both corners in one session, a generated clock's source latency mixes
 # them (flow/enc_top/settings.tcl, eco_full_repair), so the generated clocks
@@ -120,6 +121,9 @@ foreach entry $trunk_groups {
         sram {
             lappend groups [list $name $head {} $target_of 0]
         }
+        port {
+            lappend groups [list $name $head {} [[$target_of getInst] findITerm Y] 0]
+        }
         partition {
             set master [[$target_of getInst] getMaster]
             if {![dict exists $partition_latency [$master getName]]} {
@@ -172,14 +176,24 @@ proc pad_branch {head count} {
     [$head findITerm A] connect $input
 }
 
-# The target is the latest group's arrival, io_reg's region counted at
-# io_lead ps later than it stands, so that a region held behind the target
-# (io_lead below zero) does not raise it.
+# How far a group stands ahead of the target (ps)
+proc group_lead {name} {
+    global io_group io_lead forward_lead
+    if {$name eq $io_group} {
+        return $io_lead
+    } elseif {$name eq "wclk_out"} {
+        return $forward_lead
+    }
+    return 0.0
+}
+
+# The target is the latest group's arrival, each group counted at its lead
+# later than it stands, so that a group held behind the target does not
+# raise it.
 proc common_target {groups arrivals} {
-    global io_group io_lead
     set latest {}
     foreach group $groups arrival $arrivals {
-        lappend latest [expr {[lindex $group 0] eq $io_group ? $arrival + $io_lead : $arrival}]
+        lappend latest [expr {$arrival + [group_lead [lindex $group 0]]}]
     }
     return [tcl::mathfunc::max {*}$latest]
 }
@@ -201,7 +215,7 @@ for {set pass 1} {$pass <= $trunk_passes} {incr pass} {
     set padded 0
     foreach group $groups arrival $arrivals {
         lassign $group name head
-        set want [expr {$name eq $io_group ? $target - $io_lead : $target}]
+        set want [expr {$target - [group_lead $name]}]
         set early [expr {$want - $arrival}]
         set count [expr {int(floor(0.8 * $early / $pad_step + 0.5))}]
         if {$early > $tolerance && $count > 0} {

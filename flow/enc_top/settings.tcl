@@ -70,10 +70,21 @@ set remove_delay_buffers 1
 # latency of axi_clk is overstated there (top 13 at global route).
 set cts_hold_repair   0
 
-# Trunk (flow/enc_top/cts.tcl): a buffer every trunk_pitch um, and io_reg's
-# region io_lead ps ahead of the common target (behind it if below zero).
-# The framer's inputs count from the register at the mean arrival, with no
-# common-path credit, and bind harder than the serializer's pins. At top
+# Trunk (flow/enc_top/cts.tcl): a buffer every trunk_pitch um, io_reg's
+# region io_lead ps ahead of the common target (behind it if below zero),
+# and wclk_out forward_lead ps ahead of it at SS.
+#
+# The framer's inputs count from wclk_out at its pin, with no common-path
+# credit, and their paths into io_reg bind harder than the serializer's
+# pins. Where wclk_out left from the leaf net of the nearest register
+# (top 55f, routed), it reached its pin 59.6 ps after the registers' mean
+# at SS (6.9 ps at FF, hand-off clock report), and the framer's paths
+# missed by -68.8 ps against that mean, so about -128 ps against the pin.
+# A lead of 90 ps takes that to about +20 ps; the cost is hold at FF on
+# the short paths into window_reg, which the hold repair pads.
+set forward_lead      90.0
+#
+# The framer's paths also gain from io_reg's region held late. At top
 # 17's clock tree (SS, placement parasitics, clock wires taken as M5, as
 # the tree stage takes them) the framer's paths into io_reg missed by up to
 # 159.3 ps, while the top's registers had an insertion of 423 to 471 ps

@@ -76,8 +76,9 @@ Models and constraints
 Each Liberty model is written in mode func in an OpenROAD session of its own corner, from the
 routed database and its SPEF, with the level's SDC less its set_driving_cell and the clocks
 propagated through the level's own tree. The SDC files are the level's SDC of each mode as
-sign-off reads it, resolved by write_sdc at the slow corner: their port delays refer to the
-register nearest the mean clock arrival (-reference_pin).
+sign-off reads it, resolved by write_sdc at the slow corner. The partitions' port delays refer to
+the register nearest the mean clock arrival (-reference_pin), and the top's framer and AXI delays to
+the forwarded clocks wclk_out and aclk_out at their pins.
 
 The SRAMs fakeram7_64x256 (top) and fakeram_256x128 (enc_term) have a typical view only, read at
 every corner and derated by 10% in the SDC, so every arc through an SRAM is an estimate. Their LEF

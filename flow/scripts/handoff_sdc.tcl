@@ -20,8 +20,8 @@ foreach lib $::env(ADDITIONAL_LIBS) {
 read_spef [file rootname $routed].spef
 
 # The SDC as sign-off reads it: the mode's variable alone, the tree built
-# and the clocks propagated. Its port budgets then refer to the register
-# that at_mean_arrival picks, which write_sdc keeps as -reference_pin.
+# and the clocks propagated. Budgets from at_mean_arrival then refer to the
+# register that it picks, which write_sdc keeps as -reference_pin.
 set ::clock_tree_built 1
 read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]

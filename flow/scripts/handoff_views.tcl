@@ -67,8 +67,8 @@ close $channel
 # ---------------------------------------------------------------------------
 
 # Forwarded clocks at the driver of their port, against the mean clock
-# arrival at the top's own registers, from which the SDC counts the framer
-# and AXI budgets. Rising edges, in ps after the edge at ser_refclk.
+# arrival at the top's own registers. Rising edges, in ps after the edge
+# at ser_refclk.
 set figures $views_dir/${partition}_${view}_clocks.txt
 set channel [open $figures w]
 puts $channel "# Clock arrivals of enc_top at the $view corner (ps after the rising edge at ser_refclk)"

@@ -109,29 +109,27 @@ source /opt/signoff/sdc.tcl
 # Framer
 # ---------------------------------------------------------------------------
 
+# The framer launches from wclk_out, so its budget counts from that pin.
 set framer_inputs [get_ports {fr_data[*] fr_valid fr_sof}]
 if {$mode eq "func"} {
-    set outside [at_mean_arrival word_clk]
-    set_input_delay {*}$outside -max 425 $framer_inputs
-    set_input_delay {*}$outside -min 0   $framer_inputs
+    set_input_delay -clock wclk_out -max 425 $framer_inputs
+    set_input_delay -clock wclk_out -min 0   $framer_inputs
 }
 
 # ---------------------------------------------------------------------------
 # AXI4-Lite
 # ---------------------------------------------------------------------------
 
-# The AXI ports belong to the divided clock, so they count from the mean
-# arrival of axi_clk at the registers.
+# The AXI master runs on aclk_out, so the budgets count from that pin.
 set axi_inputs  [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*]
                             axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready
                             axi_rvalid axi_rdata[*] axi_rresp[*] axi_irq}]
 if {$mode eq "func"} {
-    set outside [at_mean_arrival axi_clk]
-    set_input_delay  {*}$outside -max 941 $axi_inputs
-    set_input_delay  {*}$outside -min 0   $axi_inputs
-    set_output_delay {*}$outside -max 941 $axi_outputs
-    set_output_delay {*}$outside -min 0   $axi_outputs
+    set_input_delay  -clock aclk_out -max 941 $axi_inputs
+    set_input_delay  -clock aclk_out -min 0   $axi_inputs
+    set_output_delay -clock aclk_out -max 941 $axi_outputs
+    set_output_delay -clock aclk_out -min 0   $axi_outputs
 }
 
 # ---------------------------------------------------------------------------
