@@ -13,10 +13,12 @@ specification (Adamant-FEC encoder specification), and every port in the interfa
 supply, clock and time the block.
 
 The views are written by ``make handoff`` into ``build/handoff`` (section 10). The top of record is
-top 12r (``runs/enc_top_route_1.rst``): it is routed to GDS but not signed off, and it will be built
-again. Every figure below that comes from it is marked *12r* and will change with the next top. The
-partitions are slice 9 with its ECO (SIGNOFF PASS, ``runs/enc_slice_route_1.rst``) and term 8
-(SIGNOFF OPEN on its static drop, ``runs/enc_term_route_1.rst``).
+top 55f (``runs/enc_top_route_4.rst``): it is routed to GDS but not signed off, and it will be built
+again. Every figure below that comes from it is marked *55f* and will change with the next top.
+Figures marked *12r* come from the earlier top 12r (``runs/enc_top_route_1.rst``) and were not read
+again on top 55f, whose floorplan and grid differ (``runs/enc_top_route_2.rst``). The partitions
+are slice 9 with its ECO (SIGNOFF PASS, ``runs/enc_slice_route_1.rst``) and term 11 (SIGNOFF PASS,
+``runs/enc_term_route_1.rst``).
 
 2. Outline and pins
 ===================
@@ -91,19 +93,18 @@ its own budget and not in the block's. The table below gives the measured drops.
 Level     Static drop                Share Run
 ========= ========================== ===== ===================
 enc_slice 0.224%                     0.5%  slice 9 with its ECO
-enc_term  0.548% (VDD), 0.557% (VSS) 0.5%  term 8, open
-enc_top   1.37% (VDD)                1.5%  *12r*
-enc_top   154% (VSS, at serializer)  1.5%  *12r*, open
+enc_term  within 0.5%                 0.5%  term 11 (release run)
+enc_top   1.58% (VDD), 1.64% (VSS)   1.5%  *55f*, open
 ========= ========================== ===== ===================
 
-The VSS drop of top 12r comes from its grid: the serializer's 85 mW leaves through the macro's four
-M7 VSS stripes, which top 12r joins only at their north ends. The next top makes them block pins,
-as the VDDP stripes are (``runs/enc_top_route_2.rst``), so that the chip's M8 straps over the
-serializer carry that current. VDDP has no drop inside the block, since its pins are the macro's own
-stripes.
+The top's worst drops lie at the framer's input buffers under the north edge, above the top's last
+M5 strap row (*55f*, fifth whole sign-off run, ``runs/enc_top_signoff.txt``). The serializer's VSS
+is within the limit there, since the block's VSS pins cover the macro's own M7 VSS stripes, as the
+VDDP pins do, and the chip's M8 straps over the serializer carry its current. VDDP has no drop
+inside the block, since its pins are the macro's own stripes.
 
-The sign-off's power is 246.23 mW (*12r*, fourth whole sign-off run, ``runs/enc_top_signoff.txt``):
-85 mW of the serializer on VDDP and about 161 mW on VDD, which counts 4 mW for each window SRAM,
+The sign-off's power is 249.26 mW (*55f*, fifth whole sign-off run, ``runs/enc_top_signoff.txt``):
+85 mW of the serializer on VDDP and about 164 mW on VDD, which counts 4 mW for each window SRAM,
 each slice with the 11.98 mW of its own run and ``enc_term`` with its 31.06 mW. The activity comes
 from a testbench run without cell delays, and the macros count only their stated figures, so the
 power is an estimate.
@@ -119,7 +120,7 @@ clocks at the pins.
 Pin          Dir   Period    Use
 ============ ===== ========= ==========================================================================
 ser_refclk   in    941 ps    Reference of the serializer PLL (1.0625 GHz); word_clk in the SDC
-wclk_out     out   941 ps    Word clock for the framer, from the leaf net of the nearest top register
+wclk_out     out   941 ps    Word clock for the framer, from a branch of the clock trunk of its own
 aclk_out     out   1,882 ps  ``axi_clk`` for the AXI master: every second rising edge of the word clock
 scan_clk     in    10 ns     Scan shift clock, selected at the root while ``test_mode`` = 1
 ============ ===== ========= ==========================================================================
@@ -129,24 +130,29 @@ All functional clocks are synchronous to ``ser_refclk``. The serializer's Libert
 propagate through it, so every arrival below counts from the rising edge at ``ser_refclk``. In mode
 shift the root mux selects ``scan_clk``, and both forwarded clocks carry it.
 
+The framer and AXI budgets count from the forwarded clocks at their pins (section 7). The clock tree
+holds ``wclk_out`` 90 ps ahead of the registers' target at SS (specification, section 9), because
+the framer's paths into ``io_reg`` are the longest in the block. ``aclk_out`` leaves from the leaf
+net of the nearest AXI register.
+
 The Liberty model of the top has no arc from ``ser_refclk`` to ``wclk_out`` or ``aclk_out``
 (section 10). The table below gives the forwarded clocks' rising edges at their output drivers,
 measured in the session of each corner's model, against the mean clock arrival at the top's own
-registers, from which the SDC counts the framer and AXI budgets (*12r*,
-``build/handoff/enc_top/enc_top_CORNER_clocks.txt``).
+registers (*55f*, ``build/handoff/enc_top/enc_top_CORNER_clocks.txt``, copied into
+``runs/handoff_manifest.txt``). Top 55f takes ``wclk_out`` from the leaf net of the nearest register,
+without the lead, so its ``wclk_out`` leaves after the mean.
 
 ======= ======== =============== ======== ======== =============== ========
 Corner  word_clk wclk_out        wclk_out axi_clk  aclk_out        aclk_out
         mean     early, late     offset   mean     early, late     offset
 ======= ======== =============== ======== ======== =============== ========
-SS      631.9    671.8, 762.1    +85.1    607.0    597.6, 678.5    +31.1
-TT      491.5    518.5, 587.4    +61.4    467.3    460.4, 522.4    +24.1
-FF      406.7    426.6, 482.8    +47.9    382.4    377.3, 427.6    +20.1
+SS      718.4    729.5, 826.6    +59.6    716.2    697.9, 798.8    +32.2
+TT      554.5    544.6, 615.6    +25.6    562.7    547.7, 626.8    +24.6
+FF      455.8    434.8, 490.4    +6.9     471.4    458.3, 524.0    +19.8
 ======= ======== =============== ======== ======== =============== ========
 
 All figures are in ps. The offset is the midpoint of the early and late edge less the mean of its
-clock. The specification has ``wclk_out`` tapped at the mean insertion delay, but in top 12r it
-leaves 85.1 ps after the mean at SS and 47.9 ps after it at FF.
+clock.
 
 6. Resets
 =========
@@ -170,31 +176,29 @@ with it without a clock edge, so the model gives them a combinational arc from `
 7. Interface timing
 ===================
 
-The budgets below are those of the top's SDC. They count from the mean clock arrival at the top's
-own registers of the port's clock, not from the forwarded clock at the pin, and the offsets of
-section 5 convert them. Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output
-to drive 4 fF, and no pin may exceed the 320 ps slew limit of the cell libraries.
+The budgets below are those of the top's SDC and of the interface specification (section 2). The
+framer budget counts from ``wclk_out`` and the AXI budgets from ``aclk_out``, each at its pin, and
+the other budgets from the mean clock arrival at the top's own registers. Every input is assumed to
+be driven by a BUFx4_ASAP7_75t_R and every output to drive 4 fF, and no pin may exceed the 320 ps
+slew limit of the cell libraries.
 
 ============================= ===== ======== ======== ======== ===========================================
 Ports                         Dir   Clock    Max (ps) Min (ps) Note
 ============================= ===== ======== ======== ======== ===========================================
-``fr_data``, ``fr_valid``,    in    word_clk 425      0        516 ps of the period left inside the block
-``fr_sof``
-``axi_*``                     in    axi_clk  941      0        Half of the AXI period outside
-``axi_*``, ``axi_irq``        out   axi_clk  941      0        Half of the AXI period outside
+``fr_data``, ``fr_valid``,    in    wclk_out 425      0        Stable from 425 ps after the edge at the
+``fr_sof``                                                     pin to the next edge
+``axi_*``                     in    aclk_out 941      0        Half of the AXI period outside
+``axi_*``, ``axi_irq``        out   aclk_out 941      0        Half of the AXI period outside
 ``scan_in``, ``scan_en``,     in    word_clk 470      0        Mode func; in mode shift 5,000 ps against
 ``test_mode``, ``scan_clk``                                    ``scan_clk``
 ``scan_out``                  out   word_clk 470      0        As the scan inputs
 ``rst_n``, ``aresetn``        in    (none)   941      (none)   Bound to the first synchronizer stage
 ============================= ===== ======== ======== ======== ===========================================
 
-The framer launches from ``wclk_out``. With the offset of top 12r at SS (+85.1 ps), a framer input
-must therefore reach its pin no later than 340 ps after the ``wclk_out`` edge at the block's pin, and
-the chip's path from that pin through the framer back to ``fr_data`` must take no more than that.
-The AXI master is clocked by ``aclk_out``, which at SS is 31.1 ps after the mean of ``axi_clk``, so
-the AXI inputs must arrive within 910 ps of the ``aclk_out`` edge at the pin. The interface
-specification states both budgets against the forwarded clock at the pin, which holds only where
-that clock leaves at the mean arrival of its registers.
+Top 55f does not meet the framer budget. Against ``wclk_out`` at its pin its worst framer path
+misses by about 115 ps at SS, an estimate from its flat timing (-67.0 ps against a register whose
+late clock edge is at 778.2 ps) and the late edge of ``wclk_out`` in the table of section 5
+(826.6 ps). No sign-off run has timed top 55f against the pins.
 
 In mode shift the framer and AXI ports are timed as scan ports, with half of the 10 ns period outside
 the block. The serializer's data and status pins are inside the block and need nothing from the chip.
@@ -203,7 +207,7 @@ the block. The serializer's data and status pins are inside the block and need n
 ================
 
 The block has eight scan chains from ``scan_in[c]`` to ``scan_out[c]``, of 2,376 registers (chains
-0, 2, 3, 5 and 7) or 2,375 (chains 1, 4 and 6), 19,005 in all (*12r*, ``runs/scan_enc_top.rst``).
+0, 2, 4 and 6) or 2,375 (chains 1, 3, 5 and 7), 19,004 in all (*55f*, ``runs/scan_enc_top.rst``).
 Chain c runs through two chains of slice c/2, through chain c of ``enc_term`` for c = 0 to 3, and
 ends on a segment of the top's own registers. Every register is an SDFH, whose only output is
 inverting, so the data is inverted at every stage and a chain of odd length delivers the complement
@@ -212,7 +216,7 @@ of what was shifted in.
 Mode shift is ``test_mode`` = 1 and ``scan_en`` = 1. ``test_mode`` selects ``scan_clk`` at the clock
 root and holds every clock gate open, and the chains shift at 100 MHz at most. In mode func both
 must be 0. The shift simulation through all eight chains passes on the final netlists of the three
-levels of top 12r.
+levels of top 55f.
 
 9. Corners, derates and extraction
 ==================================
@@ -270,22 +274,24 @@ propagated through the level's own tree. Their limits are these:
   ``enc_term``) and of ``serdes_tx`` empty, since neither the kit nor the project has their layout.
   The chip merges those layouts by cell name.
 
-``make handoff THREADS=2`` was run on the builds of top 12r, slice 9 with its ECO and term 8, from
-an empty ``build/handoff``, in 865 s, and its manifest names the three runs and their databases with
-their checksums.
+``make handoff`` was run on the builds of top 55f, slice 9 with its ECO and term 11 at commit
+81e567d, and its manifest (``runs/handoff_manifest.txt``) names the three runs and their databases
+with their checksums.
 
 11. Open items
 ==============
 
-Top 12r is SIGNOFF OPEN (``runs/enc_top_signoff.txt``, ``signoff/pending``). Those of its open items
-that reach the chip are the following.
+Top 55f is not signed off (``runs/enc_top_signoff.txt``, fifth whole run, and ``signoff/pending``).
+Those of its open items that reach the chip are the following.
 
-- Setup misses by 80.9 ps at SS in func, first on the framer inputs, so the framer budget of
-  section 7 is not met inside the block yet. Hold misses by 14.0 ps at FF.
-- 267 pins break the 320 ps slew limit at SS, the worst on the ``test_mode`` and ``scan_clk`` wires.
-- The serializer's VSS drop (section 4), and the route's 25 violations at the slices' east edge and
-  over slice 1, which leave two shorts in the layout check.
-- The flat timing over all three levels misses setup by 149.3 ps at SS and hold by 16.1 ps at FF
-  in func (``runs/flat_timing_enc_top.rst``), and the clock tree spreads over 244.7 ps against the
-  100 ps limit (``runs/clock_tree_enc_top.rst``).
-- ``enc_term`` is open on its static drop (section 4).
+- It was timed with the framer and AXI budgets counted from the registers' mean clock arrival, and
+  misses the framer budget of section 7 by about 115 ps at SS against ``wclk_out`` at its pin (an
+  estimate, section 7). Against the mean its setup misses by 68.8 ps at SS in func, on the framer's
+  paths into ``io_reg``; hold in func is met at every corner.
+- 252 pins break the 320 ps slew limit at SS, the worst on the ``test_mode`` wire to the
+  termination gate.
+- The static drop of 1.58% on VDD and 1.64% on VSS at the framer's input buffers (section 4).
+- The route's 6 violations at the partitions' west edges, which leave one short in the layout check.
+- The flat timing over all three levels misses setup by 67.0 ps at SS in func
+  (``runs/flat_timing_enc_top.rst``). The clock tree lies within its limits at SS and FF (536.9 to
+  594.2 ps at SS, skew 57.3 ps; ``runs/clock_tree_enc_top.rst``).
