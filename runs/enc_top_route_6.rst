@@ -1,0 +1,111 @@
+=========================================================================
+enc_top: framer and AXI budgets at the forwarded clocks' pins (top 56)
+=========================================================================
+
+Top 56 is the top built again by the committed stages after the framer and AXI budgets were moved
+from the registers' mean clock arrival to the forwarded clocks at their pins, as the locked limits
+now set them (``against = "pin"`` on ``fr_*`` and ``axi_*``). The SDC of mode func counts the framer
+inputs' 425 ps from ``wclk_out`` and the AXI inputs' and outputs' 941 ps from ``aclk_out``, each a
+generated clock on its output port (commit 360e9da), and the clock tree gives ``wclk_out``'s port
+buffer a branch of the trunk of its own, held ``forward_lead`` (90 ps) ahead of the common target at
+SS (``flow/enc_top/cts.tcl``, ``cts_taps.tcl``, ``settings.tcl``; specification, section 9).
+
+Why the lead
+============
+
+On top 55f (``runs/enc_top_route_4.rst``), whose ``wclk_out`` left from the leaf net of the nearest
+register, the hand-off clock figures put ``wclk_out`` at its pin 59.6 ps after the registers' mean at
+SS (late edge 826.6 ps from ``ser_refclk``, mean 718.4 ps) and 6.9 ps after it at FF
+(``runs/handoff_manifest.txt``, ``doc/integration.rst`` section 5). Its worst framer paths missed by
+-67.0 ps in the flat timing against a register whose late clock edge is at 778.2 ps, so about -115 ps
+against ``wclk_out``'s late edge (an estimate from those two readings, not a timing run). The lead
+of 90 ps was set to bring that to about +20 ps. Its cost is hold on the framer's direct paths into
+``window_reg``, which the hold repair pads.
+
+Build
+=====
+
+The machine's build folder was empty at the start of the work, so every level was built again from
+the committed flow at eight threads for the top and four for each partition (2026-12-29 and 30):
+
+- ``enc_slice`` and ``enc_term`` to GDS by ``make enc_slice-gds`` and ``make enc_term-gds`` (flow of
+  commit 81e567d, which commit 360e9da leaves unchanged for the partitions). Their final netlists
+  have the SHA-256 that the hand-off manifest gives for slice 9 with its ECO and term 11
+  (``runs/handoff_manifest.txt``); their SPEF and GDS carry the date and were not compared. The
+  flow's own figures of the rebuilt levels: ``enc_slice`` setup +8.8 ps at SS, hold +9.8 / +7.3 ps,
+  cell area 3,824.9 um2; ``enc_term`` setup +13.8 ps, hold +14.2 / +5.0 ps, 1,721.8 um2. The
+  partitions' sign-off was not run again on the rebuilt databases.
+- The top's synthesis to placement (748 s for placement) with the SDC of commit 360e9da: 27,154
+  placed cells, 4,835.4 um2, 62.2%, as top 55.
+- ``make views`` (each corner in a session of its own), then ``make enc_top-cts`` (472 s) and
+  ``make enc_top-groute`` (6,387 s) on the commit 360e9da.
+
+Clock tree
+==========
+
+``logs/cts.log``: six passes of the delay buffers, 263 delay buffers, target 785.7 ps late from
+``ser_refclk`` at SS (placement parasitics, clock wires as M5). ``wclk_out``'s branch lands -90.0 ps
+from the target, ``io_stage`` +20.7 ps (``io_lead`` -40, in steps of about 25 ps), every other group
+within -24.2 and -0.7 ps.
+
+Estimate on the clock tree database (``make -f flow/checks.mk estimate``, placement parasitics,
+clock wires as M5, the partitions' final netlists and SPEF; before hold repair), and an OpenSTA report
+from the framer and AXI ports in the same sessions:
+
+- Framer paths into ``io_reg`` at SS: +33.1 ps (``fr_sof`` to ``io_reg[308]``), against ``wclk_out``
+  at its pin; ``wclk_out``'s late launch edge at 710.7 ps from ``ser_refclk``.
+- Framer paths into ``window_reg``, hold: -67.1 ps at SS, -38.9 ps at FF (before repair).
+- AXI outputs, hold: +15.2 ps at FF.
+- Flat setup at SS -44.1 ps (window SRAM 7's write data, typical-only view; a scan input of
+  ``u_slice3``); clock check at SS 531.1 to 595.6 ps, skew 64.6 ps, 0.6 ps over the insertion limit;
+  FF 321.9 to 389.7 ps, skew 67.9 ps.
+
+Global route
+============
+
+``logs/groute.log``: the first route ends with no overflow after 13 extra iterations (398.6 s). The
+stage's sessions of one corner (``6_2_groute.slow.figures``, ``6_2_groute.fast.figures``):
+
+========================= ============== =============== ================ ================
+Step                      Setup WNS      Setup endpoints Hold WNS         Slew misses
+========================= ============== =============== ================ ================
+two-corner repair, SS     -17.4 ps       6               -373.8 ps        30
+setup at SS               +9.3 ps        0               -373.8 ps        24
+hold at FF                +127.9 ps (FF) 0               -245.7 -> +5.6   0
+final at SS               +9.3 ps        0               +17.0 ps         24
+report at FF              +127.9 ps      0               +5.6 ps          0
+========================= ============== =============== ================ ================
+
+The hold session at FF found 837 endpoints and added 2,632 cells (29,910 to 32,542); top 55's
+global route had -249.4 ps there, at the serializer's status registers, as here. The 24 slew misses
+are window bus drivers (367.9 ps against 320 ps; top 55: 364.4 ps).
+
+Estimate on the global route database (``make -f flow/checks.mk estimate ESTIMATE_STAGE=6_2_groute``,
+global route parasitics), with the same OpenSTA report:
+
+- Framer paths into ``io_reg`` at SS: +19.1 ps (``fr_sof`` to ``io_reg[556]``), against ``wclk_out``
+  at its pin (late launch edge 722.5 ps from ``ser_refclk``); framer setup into ``window_reg`` +17.8
+  ps. Top 55's global route, against the mean: -18.0 ps.
+- Framer hold into ``window_reg`` at FF: +5.9 ps after the repair.
+- AXI outputs: hold +149.9 ps at SS and +58.5 ps at FF; AXI inputs' setup +234.1 ps at SS.
+- Flat timing in func: setup at SS -35.1 ps at one endpoint (the scan input of
+  ``u_slice3/u_sparse/word_data[1346]``, which missed by 36.5 ps on the clock tree database and by
+  43.1 ps on top 44's), hold at SS +17.6 ps; setup at FF +135.0 ps, hold at FF -0.9 ps
+  (``u_merge/tail_data`` bits, TNS -5.4 ps).
+- Clock check: SS 536.2 to 620.9 ps, skew 84.7 ps, over the insertion limit (top 55's route read
+  628.4 ps before its ECO, whose clock step sets the branches again on the extracted wires to 590 ps
+  at most); FF 328.9 to 414.0 ps, skew 85.1 ps.
+
+Detailed route
+==============
+
+``make enc_top-route THREADS=14`` was started on the global route database with no overflow and the
+stage's slack met at both corners (2026-12-30 03:07 UTC).
+
+Open
+====
+
+- The ECO (clock step with ``wclk_out``'s branch kept at its offset, hold repair), the final stage,
+  GDS, the project's checks and the sign-off run have not been run on top 56.
+- The estimate of the lead's effect on the routed wires rests on placement and global route
+  parasitics; top 55's branches moved by -14.9 to +36.3 ps from those to the routed wires.
