@@ -101,6 +101,7 @@ top 55e   enc_top        ECO: not converged    17,714   30,611   n/a     n/a   -
 top 55f   enc_top        ECO, GDS, sign-off    17,714   30,269   4,929   62.3  -68.8     -6,633     met / met     0        6     5,835  enc_top_route_4.rst
 top 55g   enc_top        ECO: stopped          17,714   n/r      n/a     n/a   -57.4     -3,826     +6.3 / +5.1   0        n/r   12,380 enc_top_route_5.rst
 top 56    enc_top        global route          17,714   27,154   4,835   62.2  +9.3      0          +17.0 / +5.6  0        n/a   6,387  enc_top_route_6.rst
+top 56r   enc_top        route                 17,714   27,154   4,835   62.2  -69.1     -2,145     +15.4 / -28.9 0        29    7,130  enc_top_route_6.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -167,4 +168,6 @@ stop.
 Top 56 is the top built again by the committed stages of commit 360e9da, with the framer and AXI
 budgets counted from ``wclk_out`` and ``aclk_out`` at their pins and ``wclk_out`` on a trunk branch
 90 ps ahead of the target; its partitions were built again from commit 81e567d. Its row gives the
-global route stage as top 55's does (placed cells, area and utilization of the placement).
+global route stage as top 55's does (placed cells, area and utilization of the placement). Top 56r is its
+detailed route; its WNS, TNS and hold are the flat timing over the three levels in mode func on the
+route's extracted wires, before the ECO, as top 55r's.

@@ -99,13 +99,41 @@ global route parasitics), with the same OpenSTA report:
 Detailed route
 ==============
 
-``make enc_top-route THREADS=14`` was started on the global route database with no overflow and the
-stage's slack met at both corners (2026-12-30 03:07 UTC).
+``make enc_top-route THREADS=14`` on the global route database with no overflow and the stage's slack
+met at both corners, alone on the machine (2026-12-30 03:07 to 05:06 UTC): 7,130 s, 29 violations
+left (``reports/6_3_route.drc.rpt``: 11 metal spacings, 9 shorts, 6 end-of-line keep-outs, 3
+end-of-line spacings), 23 of them at slice 2's west edge and in the column beside it (x 50 to 61 um,
+y 178 to 209 um), one at slice 1's west edge (x 60 um, y 123 um) and 5 at ``enc_term``'s west edge
+(x 330 um). Top 55's route: 7,750 s, 8 violations.
+
+Estimate on the routed database before the ECO: the route's netlist written from
+``6_3_route.odb`` and its extracted SPEF, with the partitions' final netlists and SPEF, read by the
+project's clock check and flat timing (``flow/scripts/clock_check.tcl``, ``flat_timing.tcl``) and the
+same OpenSTA report from the framer and AXI ports. The flow's estimate target takes only the clock
+tree and global route stages, so the netlist was written by a probe session (``make -f
+flow/level.mk probe``); this is a development reading, not a sign-off result.
+
+- Framer paths into ``io_reg`` at SS: -8.6 ps (``fr_sof`` to ``io_reg[310]``), then -1.8 and -1.5 ps,
+  against ``wclk_out`` at its pin (late launch edge 713.5 ps from ``ser_refclk``). Top 55's route
+  before its ECO: -65.1 ps against the registers' mean.
+- Framer setup into ``window_reg`` +15.4 ps at SS; AXI outputs' hold +146.1 ps at SS, AXI inputs'
+  setup +258.2 ps.
+- Flat timing in func: setup at SS -69.1 ps (TNS -2,145.4 ps), first on window SRAM 7's write data
+  (typical-only view), hold at SS +15.4 ps; setup at FF +176.7 ps, hold at FF -28.9 ps (TNS -494.4 ps,
+  scan inputs first; top 55's route: -34.4 ps).
+- Clock check at SS: 512.6 to 630.2 ps, skew 117.6 ps (top 55's route: 510.5 to 628.4 ps, 117.9
+  ps), ``enc_term`` the latest (599.4 to 630.2 ps) and ``axi_clk`` the earliest (512.6 to 551.9 ps);
+  at FF 324.6 to 423.7 ps, skew 99.0 ps. The ECO's clock step sets the branches again on these wires.
+
+``runs/enc_top56_route.png`` is the routed database before the ECO, drawn by a probe session with the
+final stage's picture settings at 640 pixels wide.
 
 Open
 ====
 
-- The ECO (clock step with ``wclk_out``'s branch kept at its offset, hold repair), the final stage,
-  GDS, the project's checks and the sign-off run have not been run on top 56.
+- The ECO (clock step with ``wclk_out``'s branch kept at its offset, hold repair, reroute of the 29
+  violations' nets), the final stage, GDS, the project's checks, the hand-off and the sign-off run
+  have not been run on top 56. The framer paths' -8.6 ps on the routed wires is to be taken by the
+  clock step and, if it stays, by an ECO on those paths.
 - The estimate of the lead's effect on the routed wires rests on placement and global route
   parasitics; top 55's branches moved by -14.9 to +36.3 ps from those to the routed wires.
