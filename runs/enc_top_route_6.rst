@@ -125,6 +125,16 @@ flow/level.mk probe``); this is a development reading, not a sign-off result.
   ps), ``enc_term`` the latest (599.4 to 630.2 ps) and ``axi_clk`` the earliest (512.6 to 551.9 ps);
   at FF 324.6 to 423.7 ps, skew 99.0 ps. The ECO's clock step sets the branches again on these wires.
 
+The ECO's clock step was run dry on the routed database (``CLOCK_ECO_DRY=1``, the step's session of
+the slow corner on ``6_3_route.odb`` and its SPEF, started by a probe session; 36.7 s). It finds the
+branch of ``wclk_out`` (kind port, 12 delay buffers, its port buffer at 491.7 ps from the
+``word_clk`` pin) at -87.8 ps from the other branches' mean, and ``io_stage`` at +24.5 ps; both
+offsets are kept. It would set the target to 547.0 ps and take 33 delay buffers out of 25 branches
+(one or two each, about 27 ps a buffer); the branch of ``clknet_trunk_52``, which holds the earliest
+registers (512.6 ps), keeps its two. Its own span after the step, 464.9 to 586.2 ps (121.3 ps), counts ``wclk_out``'s port
+buffer as a pin; the registers alone would span about 512.6 to 586.2 ps. The same session reads 380
+slew misses at SS on the routed wires (470.3 ps at worst), before the ECO's slew repair.
+
 ``runs/enc_top56_route.png`` is the routed database before the ECO, drawn by a probe session with the
 final stage's picture settings at 640 pixels wide.
 
