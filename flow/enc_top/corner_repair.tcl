@@ -128,6 +128,15 @@ if {$routed} {
     switch $repair_step {
         clock {
             source flow/enc_top/clock_eco.tcl
+            # The delay buffers are taken out in the database, which leaves
+            # OpenSTA's source paths of the generated clocks on the removed
+            # pins: timing then crashed (SIGSEGV in
+            # Genclks::copyGenClkSrcPaths, top 56, where wclk_out's branch
+            # lost a buffer). The constraints are read again to rebuild them.
+            if {!$dry} {
+                read_constraints
+                set_propagated_clock [all_clocks]
+            }
         }
         wires {
             source flow/enc_top/wire_eco.tcl

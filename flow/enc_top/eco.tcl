@@ -127,4 +127,9 @@ foreach net [[block] getNets] {
     }
 }
 puts "repair by corner copied back: $added instances added, $resized resized, $removed removed"
+# The copy-back edits the database, which leaves OpenSTA's source paths of
+# the generated clocks on removed pins (corner_repair.tcl, clock step): the
+# constraints are read again to rebuild them.
+read_constraints
+set_propagated_clock [all_clocks]
 file delete $copy $netlist $build_dir/6_4_eco.clock.odb $build_dir/6_4_eco.wires.odb $build_dir/6_4_eco.setup.odb $build_dir/6_4_eco.hold.odb $build_dir/6_4_eco.repaired.odb
