@@ -138,12 +138,49 @@ slew misses at SS on the routed wires (470.3 ps at worst), before the ECO's slew
 ``runs/enc_top56_route.png`` is the routed database before the ECO, drawn by a probe session with the
 final stage's picture settings at 640 pixels wide.
 
+ECO on top 56's route
+=====================
+
+``make enc_top-eco THREADS=14`` from ``6_3_route.odb`` (flow of commit 2c59e03) stopped after 98.8
+s with SIGSEGV in OpenSTA (``Genclks::copyGenClkSrcPaths``), in the clock step's session, on the
+first timing after the step took 33 delay buffers out of the database. One of them was on
+``wclk_out``'s branch, and the constraints now count the framer's budgets from the generated clock on
+that port. Commit 55f140e reads the constraints again after the clock step's edits and after the
+ECO's copy-back. On the same step, a probe session read setup at SS -50.1 ps (TNS -1,259.5 ps, 64
+endpoints), hold at SS +14.1 ps; a fresh session on its output database read the same figures.
+Calling ``sta::network_changed`` in its place dropped the constraints (no paths), so it was not used.
+
+With that commit the ECO ran again (14 threads), with these figures from its log:
+
+- Threshold swaps: 242 cells, setup at SS -69.1 -> -53.3 ps.
+- Clock step: 33 delay buffers out, none in; setup at SS -53.3 -> -50.1 ps, hold at SS +15.4 ->
+  +14.1 ps, 380 slew misses at SS (470.3 ps at worst) before the slew repair.
+- Hold at FF: -13.9 ps over 41 endpoints -> +5.1 ps, 84 buffers.
+- Copied back: 84 instances added, 33 removed. The slew repair found 349 misses, resized 65 cells
+  and put 35 buffers in 288 nets; 184 cells padded; 406 nets lost their wires.
+- Reroute: the first pass stopped at ``u_window/win_data[1041]``'s SE pin (DRT-1231); its cell's
+  4 nets lost their wires and the router started again. Violations after each pass: 3,999, 1,915,
+  1,754, 1,509, 1,479, 1,448, 1,441, 1,435, 1,435, 1,433, 1,433, 1,429, 1,435, 1,398, 1,397 (top
+  55f's ECO: 2,756, 414, 311, 57 after its first four passes). The run was stopped in its 16th pass
+  as not converging; it wrote no database.
+
+A probe session repeated the ECO to the reroute with the same flow (the same counts of cells and
+nets), saved the database before the detailed route and stopped the router after its fourth pass
+(1,509 violations, 1,965 s in the router) to write its report. By type: 805 shorts, 370 end-of-line
+keep-outs, 173 metal spacings, 65 cut spacings, 56 end-of-line spacings, 22 cut shorts, 18
+rechecks. By layer: M2 407, M3 315, M4 278, M6 200, M5 139, M7 57. They stand mostly in the west
+band of the die at x 20 to 80 um, over the whole height (x 40 to 60, y 180 to 200: 152; x 40 to 60,
+y 60 to 80: 107), where ``u_input``'s registers stand, and their nets are mostly ``u_input``'s and
+the new buffers' (``net32077``: 59; ``u_input/net21436``: 37; ``u_input/net21584``: 35). Top 55f's
+ECO, with 55 instances added and 327 nets rerouted, converged in the same band. Which of the new
+cells (hold buffers on the framer's paths into ``window_reg``, or the slew repair's buffers) starts
+the knot was not read.
+
 Open
 ====
 
-- The ECO (clock step with ``wclk_out``'s branch kept at its offset, hold repair, reroute of the 29
-  violations' nets), the final stage, GDS, the project's checks, the hand-off and the sign-off run
-  have not been run on top 56. The framer paths' -8.6 ps on the routed wires is to be taken by the
+- The ECO of top 56 does not converge in its reroute (above), so the final stage, GDS, the
+  project's checks, the hand-off and the sign-off run have not been run on top 56. The framer paths' -8.6 ps on the routed wires is to be taken by the
   clock step and, if it stays, by an ECO on those paths.
 - The estimate of the lead's effect on the routed wires rests on placement and global route
   parasitics; top 55's branches moved by -14.9 to +36.3 ps from those to the routed wires.
