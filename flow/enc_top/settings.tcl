@@ -182,8 +182,17 @@ set eco_bound_setup  35.0
 set eco_setup_margin_bound 5.0
 
 # Design repair on the routed wires: top 12r's routed wires left 204 window
-# outputs over the 320 ps slew limit at SS, up to 472 ps.
-set eco_design_repair 1
+# outputs over the 320 ps slew limit at SS, up to 472 ps. It is off for top
+# 56. Its ECO with the repair on (flow of 55f140e) found 349 slew misses in
+# the two-corner session, which judges the nets that it changes on wire-load
+# models (EST-0027), resized 65 cells and put 35 buffers in, and with them
+# 406 nets lost their wires; the reroute stood at 1,397 violations after 15
+# passes. The same ECO run again to its fourth pass (1,509 violations, a
+# development run) put the nets of the slew repair's new and resized cells in
+# about 1,000 of them, mostly in the west band beside the framer pins (x 20
+# to 80 um), and the hold buffers' nets in 96. The slew misses stay open in
+# sign-off's electrical check; top 55f's ECO, with the repair, left 252.
+set eco_design_repair 0
 
 # Scan
 # Top chain i runs through chains 2(i mod 2) and 2(i mod 2) + 1 of slice
