@@ -172,9 +172,30 @@ rechecks. By layer: M2 407, M3 315, M4 278, M6 200, M5 139, M7 57. They stand mo
 band of the die at x 20 to 80 um, over the whole height (x 40 to 60, y 180 to 200: 152; x 40 to 60,
 y 60 to 80: 107), where ``u_input``'s registers stand, and their nets are mostly ``u_input``'s and
 the new buffers' (``net32077``: 59; ``u_input/net21436``: 37; ``u_input/net21584``: 35). Top 55f's
-ECO, with 55 instances added and 327 nets rerouted, converged in the same band. Which of the new
-cells (hold buffers on the framer's paths into ``window_reg``, or the slew repair's buffers) starts
-the knot was not read.
+ECO, with 55 instances added and 327 nets rerouted, converged in the same band.
+
+A second probe session (flow of 55f140e, the same counts of cells and nets, the same 1,509
+violations after the fourth pass, so the run repeats) saved the database before the detailed route
+and the list of new, resized and moved cells, and each rerouted net was classed by the cells on it:
+
+================================== ===== ======================================================
+Rerouted nets on                   Nets  Violations that name one of them (of 1,509)
+================================== ===== ======================================================
+the slew repair's new buffers         63  585
+the slew repair's resized cells      133  469
+the hold repair's buffers            168   96
+the clock step's nets                 27   23
+other nets (the route's misses)       17  263
+================================== ===== ======================================================
+
+A violation names two objects, so the rows overlap. The slew repair's nets are the knot. Its
+buffers stand at the end of long wires that it judged on wire-load models (the session warns
+EST-0027: no estimated parasitics), and they make new nets of up to 181 um: ``net32077``, the
+``test_mode`` wire from a ``BUFx2`` at (237.8, 70.1) up to the termination gate's SE pin at (178.2,
+191.3), 59 violations; ``net32148``, 100 um north through the band to three ``frame_keep`` SE pins.
+Resized drivers put whole long nets back into the reroute (``u_input/net21436``, 105 um along the
+band at y 181 um, 37 violations). The slew repair is therefore off in top 56's ECO
+(``eco_design_repair 0``, commit 853ac0f); its misses stay open in sign-off's electrical check.
 
 Open
 ====

@@ -194,6 +194,18 @@ set eco_setup_margin_bound 5.0
 # sign-off's electrical check; top 55f's ECO, with the repair, left 252.
 set eco_design_repair 0
 
+# The ECO's reroute takes the wires off the nets that the detailed route's
+# violations name, unless a level keeps them (eco_reroute_violations 0). Top
+# 56's route left 29 violations, 21 of them in the framer band's northwest
+# corner (x 40 to 80 um, y 160 to 200 um); the 29 name 18 nets, most of them
+# u_input's long select wires, up to 105 um along the band. With the slew
+# repair off, its ECO (flow of 853ac0f) rerouted 211 nets, those 18 among
+# them, and its passes stood at 1,063, 682, 602, 430, then 386 from the
+# 16th to the 20th; 151 of the 386 were in that corner, on the same select
+# wires (u_input/net21584: 30, net21017: 28, net20986: 26, net21436: 20).
+# The ECO of top 56 therefore keeps those nets' wires.
+set eco_reroute_violations 0
+
 # Scan
 # Top chain i runs through chains 2(i mod 2) and 2(i mod 2) + 1 of slice
 # i / 2, then chain i of the termination partition for i < 4, as enc_top

@@ -98,6 +98,13 @@ foreach violation $violations {
 }
 puts "[llength $violations] violations left by the detailed route: [dict size $violation_nets] nets to reroute,\
       $unrepairable violations with none"
+# A level may leave those nets' wires as the route left them
+# (eco_reroute_violations 0), where they cross a band too full to route
+# again in one piece; the reroute's passes still work on their violations.
+if {[info exists eco_reroute_violations] && !$eco_reroute_violations} {
+    puts "their wires are kept (eco_reroute_violations 0)"
+    set violation_nets {}
+}
 set design_repair  [expr {[info exists eco_design_repair] && $eco_design_repair}]
 set reroute_needed [expr {$level_edits || $design_repair || [dict size $violation_nets] > 0}]
 set full_repair [expr {![info exists eco_full_repair] || $eco_full_repair}]
