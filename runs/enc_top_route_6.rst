@@ -197,6 +197,42 @@ Resized drivers put whole long nets back into the reroute (``u_input/net21436``,
 band at y 181 um, 37 violations). The slew repair is therefore off in top 56's ECO
 (``eco_design_repair 0``, commit 853ac0f); its misses stay open in sign-off's electrical check.
 
+ECO without the slew repair, then keeping the route's violated wires
+=====================================================================
+
+Two more ECOs ran on top 56's route (``make enc_top-eco THREADS=14``, alone on the machine), each
+repeating the swaps, the clock step and the hold repair above with the same figures (242 swaps,
+setup at SS -53.3 -> -50.1 ps, 33 delay buffers out, hold at FF -13.9 -> +5.1 ps with 84 buffers,
+hold at SS +14.1 ps, 380 slew misses at SS up to 470.3 ps), and each stopped once at
+``u_window/win_data[1041]``'s SE pin (DRT-1231), which no new cell stands beside.
+
+- Top 56f (commit 853ac0f, ``eco_design_repair 0``): 211 nets lost their wires. Violations after
+  each pass: 1,063, 682, 602, 430, 426, 425, 425, 422, 422, 422, 419, 414, 401, 388, then 386 from
+  the 15th pass to the 21st (3,208 s in the router, 3,276 s in all). 151 of the 386 stood in the
+  framer band's northwest corner (x 40 to 80 um, y 160 to 200 um), where the detailed route had left
+  21 of its 29, on the same nets: ``u_input``'s long select wires (``u_input/net21584``: 30,
+  ``net21017``: 28, ``net20986``: 26, ``net21436``: 20), which the ECO had taken the wires off
+  because the route's violations named them.
+- Top 56g (commit f21e05f, ``eco_reroute_violations 0``: those nets keep their wires and the
+  router's passes work on their violations): 193 nets lost their wires. Violations after each
+  pass: 648, 452, 430, 261, 255, 255, 240, 240, 235 (five passes), 222, 215, 215, then 214 from the
+  17th pass to the 21st (3,035 s in the router, 3,118 s in all). Of the 214: 84 at x below 80 um,
+  24 of them in the northwest corner; 74 name a clock net (the clock step's ``clknet_0_*`` trunk and
+  gate nets among them), 70 the power or ground net, 34 a net of the hold buffers; 67 lie south of
+  y 70 um, among the window SRAMs, and 37 east of x 420 um, at ``enc_term``'s south edge. By type:
+  100 metal spacings, 75 shorts, 30 end-of-line keep-outs, 6 end-of-line spacings, 2 cut shorts, 1
+  cut spacing; by layer M2 99, M4 36, M1 26, M3 26, M6 16, M5 8.
+- Timing in the ECO's two-corner session after the reroute, both runs: setup at SS -51.0 ps (the
+  two-corner session's hold figures are not used, as above). A session of the slow corner alone on
+  top 56f's routed database and SPEF (a development run) read the framer's paths at +7.5 ps at
+  worst (``fr_*`` into ``u_input/io_reg[502]``), counted from ``wclk_out`` at its pin, the AXI
+  outputs at +552.3 ps against ``aclk_out``, and the worst setup at SS on window SRAM 7's write data
+  (``u_window/sram[7].u_sram/u_ram/wd_in[93]``: -51.0 ps; 25 of its pins below -22 ps), an estimate
+  on the typical-only SRAM views.
+
+Top 56g went on to the final stage and GDS (``make enc_top-gds THREADS=14``, about 4 minutes), and
+its final stage drew ``runs/enc_top_route.png``.
+
 Open
 ====
 
