@@ -138,17 +138,17 @@ net of the nearest AXI register.
 The Liberty model of the top has no arc from ``ser_refclk`` to ``wclk_out`` or ``aclk_out``
 (section 10). The table below gives the forwarded clocks' rising edges at their output drivers,
 measured in the session of each corner's model, against the mean clock arrival at the top's own
-registers (*55f*, ``build/handoff/enc_top/enc_top_CORNER_clocks.txt``, copied into
-``runs/handoff_manifest.txt``). Top 55f takes ``wclk_out`` from the leaf net of the nearest register,
-without the lead, so its ``wclk_out`` leaves after the mean.
+registers (*56g*, ``build/handoff/enc_top/enc_top_CORNER_clocks.txt``, copied into
+``runs/handoff_manifest.txt``). Top 56g takes ``wclk_out`` from a trunk branch of its own, held
+ahead of the registers' target, so its ``wclk_out`` leaves before the mean.
 
 ======= ======== =============== ======== ======== =============== ========
 Corner  word_clk wclk_out        wclk_out axi_clk  aclk_out        aclk_out
         mean     early, late     offset   mean     early, late     offset
 ======= ======== =============== ======== ======== =============== ========
-SS      718.4    729.5, 826.6    +59.6    716.2    697.9, 798.8    +32.2
-TT      554.5    544.6, 615.6    +25.6    562.7    547.7, 626.8    +24.6
-FF      455.8    434.8, 490.4    +6.9     471.4    458.3, 524.0    +19.8
+SS      706.7    585.4, 659.2    -84.4    692.0    680.3, 779.3    +37.8
+TT      545.8    438.4, 492.9    -80.1    545.1    535.9, 613.5    +29.6
+FF      449.0    351.0, 394.2    -76.4    457.8    449.7, 514.3    +24.1
 ======= ======== =============== ======== ======== =============== ========
 
 All figures are in ps. The offset is the midpoint of the early and late edge less the mean of its
@@ -195,10 +195,12 @@ Ports                         Dir   Clock    Max (ps) Min (ps) Note
 ``rst_n``, ``aresetn``        in    (none)   941      (none)   Bound to the first synchronizer stage
 ============================= ===== ======== ======== ======== ===========================================
 
-Top 55f does not meet the framer budget. Against ``wclk_out`` at its pin its worst framer path
-misses by about 115 ps at SS, an estimate from its flat timing (-67.0 ps against a register whose
-late clock edge is at 778.2 ps) and the late edge of ``wclk_out`` in the table of section 5
-(826.6 ps). No sign-off run has timed top 55f against the pins.
+Top 56g meets the framer and AXI budgets against the forwarded clocks at their pins. Its whole
+sign-off run (``runs/enc_top_signoff.txt``) times its worst framer path at +7.9 ps at SS
+(``fr_data[502]`` into ``io_reg[502]``), the AXI inputs at +258.5 ps at SS and the AXI outputs' hold
+at +53.6 ps at FF, with no miss on a framer or AXI path at any corner. The previous top of record,
+top 55f, timed from the registers' mean arrival, missed the framer budget by about 115 ps at SS
+against ``wclk_out`` at its pin (an estimate).
 
 In mode shift the framer and AXI ports are timed as scan ports, with half of the 10 ns period outside
 the block. The serializer's data and status pins are inside the block and need nothing from the chip.

@@ -102,6 +102,9 @@ top 55f   enc_top        ECO, GDS, sign-off    17,714   30,269   4,929   62.3  -
 top 55g   enc_top        ECO: stopped          17,714   n/r      n/a     n/a   -57.4     -3,826     +6.3 / +5.1   0        n/r   12,380 enc_top_route_5.rst
 top 56    enc_top        global route          17,714   27,154   4,835   62.2  +9.3      0          +17.0 / +5.6  0        n/a   6,387  enc_top_route_6.rst
 top 56r   enc_top        route                 17,714   27,154   4,835   62.2  -69.1     -2,145     +15.4 / -28.9 0        29    7,130  enc_top_route_6.rst
+top 56e   enc_top        ECO: not converged    17,714   n/r      n/a     n/a   -50.1     -1,260     +14.1 / +5.1  0        1,397 n/r    enc_top_route_6.rst
+top 56f   enc_top        ECO: 386 left         17,714   32,593   n/a     n/a   -51.0     n/r        n/r           0        386   3,208  enc_top_route_6.rst
+top 56g   enc_top        ECO, GDS, sign-off    17,714   32,593   5,073   62.6  -51.0     -1,276     met / -1.1    0        6     3,035  enc_top_route_6.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -171,3 +174,11 @@ budgets counted from ``wclk_out`` and ``aclk_out`` at their pins and ``wclk_out`
 global route stage as top 55's does (placed cells, area and utilization of the placement). Top 56r is its
 detailed route; its WNS, TNS and hold are the flat timing over the three levels in mode func on the
 route's extracted wires, before the ECO, as top 55r's.
+Tops 56e to 56g are top 56r's route taken through the ECO. Top 56e (flow of commit 55f140e, with
+the slew repair) was stopped in its reroute's 16th pass; its WNS, TNS and hold are the ECO's
+sessions of one corner before the reroute, and its DRC the router's count at the stop. Top 56f
+(commit 853ac0f, slew repair off) ended its 21 passes; its WNS is the ECO's two-corner session on the
+new wires, its DRC the router's last count and its Time the router's. Top 56g (commit f21e05f, the
+route's violated wires kept) went on to GDS and sign-off; its WNS, TNS, hold and DRC are the sign-off
+command's (slack in func, routing), its cells and utilization those of its final stage, its area the
+sign-off command's and its Time the ECO's router.

@@ -233,11 +233,37 @@ hold at SS +14.1 ps, 380 slew misses at SS up to 470.3 ps), and each stopped onc
 Top 56g went on to the final stage and GDS (``make enc_top-gds THREADS=14``, about 4 minutes), and
 its final stage drew ``runs/enc_top_route.png``.
 
+Top 56g's checks and sign-off
+=============================
+
+- The project's checks (``make -k -f flow/checks.mk clock-check flat-timing layout-check
+  LEVEL=enc_top THREADS=4``) on top 56g's final database with slice 9 with its ECO and term 11: the
+  clock check passes at SS (512.6 to 588.7 ps, skew 76.0 ps) and FF (310.7 to 398.3 ps, skew 87.5
+  ps); the flat timing fails (func: setup -51.0 ps at SS, TNS -1,276.0 ps, hold -1.1 ps at FF;
+  shift: setup -36.8 ps at SS, hold -1.1 ps at FF); the layout check passes
+  (``runs/clock_tree_enc_top.rst``, ``runs/flat_timing_enc_top.rst``, ``runs/layout.rst``).
+- Scan shift (``tests/scan/run.sh``): all eight chains pass, 898 s (``runs/scan_enc_top.rst``).
+- Hand-off (``make -j3 handoff THREADS=2``, commit 5305bb2, 19:20 to 19:22 UTC): ``wclk_out`` leaves
+  its driver 84.4 ps before the registers' mean at SS (80.1 ps at TT, 76.4 ps at FF), ``aclk_out``
+  37.8 ps after the AXI registers' mean at SS (``runs/handoff_manifest.txt``).
+- Sign-off (``signoff run signoff/enc_top.toml -j 8 --record``, 3,008 s): SIGNOFF FAIL, 22 checks
+  passed, levels failed (the partitions' records named their earlier GDS), routing, ir, lvs, slack,
+  clocks and electrical open (``runs/enc_top_signoff.txt``). In func at SS the framer's worst path
+  has +7.9 ps (``fr_data[502]`` into ``io_reg[502]``) and the AXI inputs +258.5 ps; the 65 setup
+  misses are 62 window SRAM write-data pins (59 of SRAM 7, 2 of SRAM 6, 1 of SRAM 5; -51.0 ps at
+  worst, an estimate on the typical-only SRAM view) and three ``u_window/lag0_data`` registers from
+  ``u_input/window_group[4].sof_keep`` (-14.0 ps at worst). The routing check reports 6 violations,
+  against the router's 214 markers.
+
 Open
 ====
 
-- The ECO of top 56 does not converge in its reroute (above), so the final stage, GDS, the
-  project's checks, the hand-off and the sign-off run have not been run on top 56. The framer paths' -8.6 ps on the routed wires is to be taken by the
-  clock step and, if it stays, by an ECO on those paths.
+- Setup at SS on the window SRAMs' write data (-51.0 ps, an estimate) and on three ``lag0_data``
+  registers; the ECO on routed wires does not repair setup.
+- The slew misses (380 at SS) that the ECO's slew repair would have taken, whose nets' reroute did
+  not converge; a repair whose buffers are judged on the routed wires, and placed off the framer
+  band, was not run.
+- The 6 routing violations at the partitions' west edges and the short that lvs reads from them;
+  VSS drop at a trunk buffer; clock slew at TT at the termination hold registers.
 - The estimate of the lead's effect on the routed wires rests on placement and global route
   parasitics; top 55's branches moved by -14.9 to +36.3 ps from those to the routed wires.
