@@ -111,8 +111,8 @@ The table below lists the findings.
        phase at ``io_reg`` depends on the PLL and the tree, and with framer data allowed to change
        at the source edge all 514 inputs need about 500 ps of hold delay.
      - high
-     - Output ``wclk_out`` tapped from the tree at the mean insertion delay, defined as a generated
-       clock. The framer inputs are timed against the mean arrival, 0 to 425 ps.
+     - Output ``wclk_out`` is a generated clock on its port, on a branch of the tree of its own.
+       The framer inputs are timed against it at the pin, 0 to 425 ps.
      - Top SDC (``signoff run --early``) and placed top timing, hold of the ``fr_`` inputs after
        the clock tree.
    * - DR-11

@@ -13,10 +13,10 @@ specification (Adamant-FEC encoder specification), and every port in the interfa
 supply, clock and time the block.
 
 The views are written by ``make handoff`` into ``build/handoff`` (section 10). The top of record is
-top 55f (``runs/enc_top_route_4.rst``): it is routed to GDS but not signed off, and it will be built
-again. Every figure below that comes from it is marked *55f* and will change with the next top.
-Figures marked *12r* come from the earlier top 12r (``runs/enc_top_route_1.rst``) and were not read
-again on top 55f, whose floorplan and grid differ (``runs/enc_top_route_2.rst``). The partitions
+top 56g (``runs/enc_top_route_6.rst``): it is routed to GDS but not signed off. Every figure below
+that comes from it is marked *56g* and will change with the next top. Figures marked *12r* come from
+the earlier top 12r (``runs/enc_top_route_1.rst``) and were not read again on the later tops, whose
+floorplan and grid differ (``runs/enc_top_route_2.rst``). The partitions
 are slice 9 with its ECO (SIGNOFF PASS, ``runs/enc_slice_route_1.rst``) and term 11 (SIGNOFF PASS,
 ``runs/enc_term_route_1.rst``).
 
@@ -94,18 +94,17 @@ Level     Static drop                Share Run
 ========= ========================== ===== ===================
 enc_slice 0.224%                     0.5%  slice 9 with its ECO
 enc_term  within 0.5%                 0.5%  term 11 (release run)
-enc_top   1.58% (VDD), 1.64% (VSS)   1.5%  *55f*, open
+enc_top   1.554% (VSS), VDD within   1.5%  *56g*, open
 ========= ========================== ===== ===================
 
-The top's worst drops lie at the framer's input buffers under the north edge, above the top's last
-M5 strap row (*55f*, fifth whole sign-off run, ``runs/enc_top_signoff.txt``). The serializer's VSS
+The top's worst drop on VSS lies at a clock trunk buffer (``clkbuf_trunk_23`` at 123.3, 102.9 um;
+*56g*, sixth whole sign-off run, ``runs/enc_top_signoff.txt``). The serializer's VSS
 is within the limit there, since the block's VSS pins cover the macro's own M7 VSS stripes, as the
 VDDP pins do, and the chip's M8 straps over the serializer carry its current. VDDP has no drop
 inside the block, since its pins are the macro's own stripes.
 
-The sign-off's power is 249.26 mW (*55f*, fifth whole sign-off run, ``runs/enc_top_signoff.txt``):
-85 mW of the serializer on VDDP and about 164 mW on VDD, which counts 4 mW for each window SRAM,
-each slice with the 11.98 mW of its own run and ``enc_term`` with its 31.06 mW. The activity comes
+The sign-off's power is 170.95 mW (*56g*, sixth whole sign-off run, ``runs/enc_top_signoff.txt``),
+with 85 mW of the serializer on VDDP; its split over the other parts was not read on top 56g. The activity comes
 from a testbench run without cell delays, and the macros count only their stated figures, so the
 power is an estimate.
 
@@ -198,9 +197,7 @@ Ports                         Dir   Clock    Max (ps) Min (ps) Note
 Top 56g meets the framer and AXI budgets against the forwarded clocks at their pins. Its whole
 sign-off run (``runs/enc_top_signoff.txt``) times its worst framer path at +7.9 ps at SS
 (``fr_data[502]`` into ``io_reg[502]``), the AXI inputs at +258.5 ps at SS and the AXI outputs' hold
-at +53.6 ps at FF, with no miss on a framer or AXI path at any corner. The previous top of record,
-top 55f, timed from the registers' mean arrival, missed the framer budget by about 115 ps at SS
-against ``wclk_out`` at its pin (an estimate).
+at +53.6 ps at FF, with no miss on a framer or AXI path at any corner.
 
 In mode shift the framer and AXI ports are timed as scan ports, with half of the 10 ns period outside
 the block. The serializer's data and status pins are inside the block and need nothing from the chip.
@@ -209,7 +206,7 @@ the block. The serializer's data and status pins are inside the block and need n
 ================
 
 The block has eight scan chains from ``scan_in[c]`` to ``scan_out[c]``, of 2,376 registers (chains
-0, 2, 4 and 6) or 2,375 (chains 1, 3, 5 and 7), 19,004 in all (*55f*, ``runs/scan_enc_top.rst``).
+0, 2, 4 and 6) or 2,375 (chains 1, 3, 5 and 7), 19,004 in all (*56g*, ``runs/scan_enc_top.rst``).
 Chain c runs through two chains of slice c/2, through chain c of ``enc_term`` for c = 0 to 3, and
 ends on a segment of the top's own registers. Every register is an SDFH, whose only output is
 inverting, so the data is inverted at every stage and a chain of odd length delivers the complement
@@ -218,7 +215,7 @@ of what was shifted in.
 Mode shift is ``test_mode`` = 1 and ``scan_en`` = 1. ``test_mode`` selects ``scan_clk`` at the clock
 root and holds every clock gate open, and the chains shift at 100 MHz at most. In mode func both
 must be 0. The shift simulation through all eight chains passes on the final netlists of the three
-levels of top 55f.
+levels of top 56g.
 
 9. Corners, derates and extraction
 ==================================
@@ -276,24 +273,24 @@ propagated through the level's own tree. Their limits are these:
   ``enc_term``) and of ``serdes_tx`` empty, since neither the kit nor the project has their layout.
   The chip merges those layouts by cell name.
 
-``make handoff`` was run on the builds of top 55f, slice 9 with its ECO and term 11 at commit
-81e567d, and its manifest (``runs/handoff_manifest.txt``) names the three runs and their databases
+``make handoff`` was run on the builds of top 56g, slice 9 with its ECO and term 11 at commit
+5305bb2, and its manifest (``runs/handoff_manifest.txt``) names the three runs and their databases
 with their checksums.
 
 11. Open items
 ==============
 
-Top 55f is not signed off (``runs/enc_top_signoff.txt``, fifth whole run, and ``signoff/pending``).
-Those of its open items that reach the chip are the following.
+Top 56g is not signed off (``runs/enc_top_signoff.txt``, sixth whole run, and ``signoff/pending``).
+It meets the framer and AXI budgets of section 7. Those of its open items that reach the chip are
+the following.
 
-- It was timed with the framer and AXI budgets counted from the registers' mean clock arrival, and
-  misses the framer budget of section 7 by about 115 ps at SS against ``wclk_out`` at its pin (an
-  estimate, section 7). Against the mean its setup misses by 68.8 ps at SS in func, on the framer's
-  paths into ``io_reg``; hold in func is met at every corner.
-- 252 pins break the 320 ps slew limit at SS, the worst on the ``test_mode`` wire to the
-  termination gate.
-- The static drop of 1.58% on VDD and 1.64% on VSS at the framer's input buffers (section 4).
-- The route's 6 violations at the partitions' west edges, which leave one short in the layout check.
-- The flat timing over all three levels misses setup by 67.0 ps at SS in func
-  (``runs/flat_timing_enc_top.rst``). The clock tree lies within its limits at SS and FF (536.9 to
-  594.2 ps at SS, skew 57.3 ps; ``runs/clock_tree_enc_top.rst``).
+- Setup misses by 51.0 ps at SS in func at 65 endpoints, 62 of them window SRAM write-data pins
+  (an estimate on the SRAMs' typical view) and three window registers; in shift by 36.8 ps on the
+  serializer's ``tx_fault`` into the AXI fault register; hold by 1.1 ps at FF on one scan hop.
+- 380 pins break the 320 ps slew limit at SS (window outputs up to 470 ps), and the ``test_mode``
+  wire to the termination gate also at TT and FF.
+- The static drop of 1.554% on VSS at a clock trunk buffer (section 4).
+- The route's 6 violations at the partitions' west edges, which leave one short.
+- The flat timing over all three levels misses setup by 51.0 ps at SS in func
+  (``runs/flat_timing_enc_top.rst``). The clock tree lies within its limits at SS and FF (512.6 to
+  588.7 ps at SS, skew 76.0 ps; ``runs/clock_tree_enc_top.rst``).

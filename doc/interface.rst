@@ -33,7 +33,7 @@ ser_refclk    in    1      Reference clock of the serializer PLL, 1.0625 GHz
 rst_n         in    1      Core reset, active low, asynchronous at the pin
 aresetn       in    1      AXI reset, active low, asynchronous at the pin
 aclk_out      out   1      AXI clock for the master, ``word_clk`` divided by 2 (531.25 MHz)
-wclk_out      out   1      Word clock for the framer, tapped at the mean insertion delay
+wclk_out      out   1      Word clock for the framer
 scan_clk      in    1      Scan shift clock, 100 MHz, used only while ``test_mode`` = 1
 test_mode     in    1      Selects ``scan_clk`` at the clock root and bypasses the AXI divider
 scan_en       in    1      Scan shift enable, also the test enable of every clock gate
@@ -45,9 +45,8 @@ scan_out      out   8      Scan chain outputs
 ----------
 
 The framer drives one 512-bit word per cycle on the schedule of section 3 of the specification.
-Its inputs are timed against ``wclk_out``. They are captured by ``io_reg`` at the mean
-clock arrival, so the framer launches from ``wclk_out`` and the inputs must be stable from 425 ps
-after that edge until the next one. After a core reset the framer inputs are ignored in the cycle in
+Its inputs are timed against ``wclk_out`` at its pin: they must be stable from 425 ps after an edge
+of ``wclk_out`` until the next edge. After a core reset the framer inputs are ignored in the cycle in
 which the later of ``rst_n`` and ``pll_lock`` rises and in the two cycles after it, and ``fr_sof`` is
 taken from the third cycle after the rise.
 
