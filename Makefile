@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 
 PARTITIONS := enc_slice enc_term
 LEVELS     := $(PARTITIONS) enc_top
-STAGES     := synth floorplan pdn scan place cts groute route eco final gds check constraints
+STAGES     := synth floorplan pdn scan place cts groute route eco post_eco final gds check constraints
 THREADS    ?= 4
 
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -50,10 +50,10 @@ views-early:
 	done
 
 $(addprefix enc_top-,floorplan pdn scan place): views-early
-$(addprefix enc_top-,cts groute route eco final gds check constraints): enc_top-place views
+$(addprefix enc_top-,cts groute route eco post_eco final gds check constraints): enc_top-place views
 views-early: $(addsuffix -groute,$(PARTITIONS))
 views: $(addsuffix -gds,$(PARTITIONS))
-$(foreach level,$(PARTITIONS),$(eval $(addprefix $(level)-,route eco final gds): $(level)-groute))
+$(foreach level,$(PARTITIONS),$(eval $(addprefix $(level)-,route eco post_eco final gds): $(level)-groute))
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level

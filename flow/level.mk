@@ -57,7 +57,7 @@ define openroad
 	$(call openroad_log,flow/scripts/$(1).tcl,$(1),$(call stage_threads,$(1)))
 endef
 
-.PHONY: synth floorplan pdn scan place cts groute route eco final gds check constraints check-bad constraints-bad
+.PHONY: synth floorplan pdn scan place cts groute route eco post_eco final gds check constraints check-bad constraints-bad
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
@@ -114,10 +114,25 @@ $(BUILD_DIR)/6_2_groute.odb: $(BUILD_DIR)/6_1_cts.odb flow/scripts/groute.tcl $(
 $(BUILD_DIR)/6_3_route.odb: $(BUILD_DIR)/6_2_groute.odb flow/scripts/droute.tcl $(SETUP_TCL)
 	$(call openroad,droute)
 
-$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/vt_swap.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/corner_repair.tcl) flow/scripts/droute.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/6_3_route.odb flow/scripts/eco.tcl flow/scripts/reroute.tcl flow/scripts/vt_swap.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/corner_repair.tcl) flow/scripts/droute.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
 	$(call openroad,eco)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_4_eco.odb flow/scripts/final.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+# A level with settings for it (flow/LEVEL/post_eco.tcl) gets a post-route
+# ECO on the ECO's extracted wires, at the ECO's thread count, and its final
+# stage reads that.
+POST_ECO := $(wildcard flow/$(LEVEL)/post_eco.tcl)
+ifneq ($(POST_ECO),)
+FINAL_INPUT := 6_5_post_eco
+RUN_THREADS_post_eco ?= $(RUN_THREADS_eco)
+$(BUILD_DIR)/6_5_post_eco.odb: $(BUILD_DIR)/6_4_eco.odb flow/scripts/post_eco.tcl $(POST_ECO) flow/scripts/reroute.tcl flow/scripts/vt_swap.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
+	$(call openroad,post_eco)
+else
+FINAL_INPUT := 6_4_eco
+endif
+post_eco: $(BUILD_DIR)/$(FINAL_INPUT).odb
+
+$(BUILD_DIR)/6_final.odb: export FINAL_INPUT := $(FINAL_INPUT)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINAL_INPUT).odb flow/scripts/final.tcl flow/sdc/$(LEVEL).sdc $(SETUP_TCL)
 	$(call openroad,final)
 
 # ---------------------------------------------------------------------------

@@ -258,73 +258,25 @@ report_time "incremental global route"
 # Reroute
 # ---------------------------------------------------------------------------
 
-# A detailed route on a routed level can stop at a pin beside the rerouted
-# wires that has lost its access points (DRT-1231). The router names the
-# pins in its log, not in the error that it raises, so its output is kept
-# (tee) and read. A standard cell's nets then lose their wires; for a
-# partition or macro pin, the nets of that instance's pins within
-# pin_clearance um of it do, since the partition has thousands of others.
-# The route then runs again, up to three times. After that the repair is
-# abandoned and the level is passed on as it was routed, with its misses.
 if {![info exists droute_end_iter]} {
     set droute_end_iter 64
 }
-set pin_clearance 2.0
 set route_args [list -output_drc $report.drc.rpt -droute_end_iter $droute_end_iter -verbose 1]
 
-proc free_pin_access {pin_name clearance} {
-    set slash [string last / $pin_name]
-    set inst  [[block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin_name, whose instance is not in the block"
-    }
-    set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$pin eq "NULL"} {
-        error "DRT-1231 names $pin_name, which is not a pin of [$inst getName]"
-    }
-    lassign [$pin getAvgXY] found px py
-    set nets 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-        if {[[$inst getMaster] isBlock]} {
-            lassign [$iterm getAvgXY] found x y
-            if {!$found || abs($x - $px) + abs($y - $py) > [dbu $clearance]} continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr nets
-    }
-    return $nets
-}
-
-for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    if {![catch {
-        tee -variable route_log [list detailed_route {*}$route_args]
-        for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-            repair_antennas
-            tee -variable route_log [list detailed_route {*}$route_args]
-        }
-    } message]} break
-    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {set pin}]]
-    if {$attempt <= 3 && [string match *DRT-1231* $message] && [llength $pins]} {
-        foreach pin $pins {
-            set nets [free_pin_access $pin $pin_clearance]
-            puts "reroute $attempt stopped at $pin (DRT-1231): $nets nets around it lose their wires"
-        }
-        continue
-    }
-    puts "ECO ABANDONED: the reroute stopped with $message; the routed level is passed on unchanged"
+# The detailed route, with its retries at pins without access points
+# (flow/scripts/reroute.tcl); where it cannot finish, the routed level is
+# passed on unchanged.
+set reroute_abandon {
     set channel [open $build_dir/6_4_eco.abandoned w]
-    puts $channel $message
+    puts $channel "$message; the routed level is passed on unchanged"
     close $channel
     # The copies get the time of this stage, so that make sees it done.
     foreach suffix {odb spef} {
         file copy -force $build_dir/6_3_route.$suffix $build_dir/6_4_eco.$suffix
         file mtime $build_dir/6_4_eco.$suffix [clock seconds]
     }
-    exit
 }
+source flow/scripts/reroute.tcl
 check_antennas -report_file $report.antennas.rpt
 report_time "detailed route"
 

@@ -2,7 +2,9 @@
 # final.tcl : fill, extraction, final reports and outputs
 # ---------------------------------------------------------------------------
 source flow/scripts/setup.tcl
-load_stage 6_4_eco
+# The ECO's database, or the post-route ECO's where the level has one
+# (flow/level.mk, FINAL_INPUT)
+load_stage $::env(FINAL_INPUT)
 
 # ---------------------------------------------------------------------------
 # Fill
