@@ -90,11 +90,12 @@ The table below lists the findings.
      - medium
      - The divider register drives the enable of a clock gate on the root clock, so the AXI branch
        carries only the gate's delay and is built to land on the word_clk mean.
-     - The project's clock check over both clocks and both levels on the routed top 55f
-       (``runs/clock_tree_enc_top.rst``, ``runs/enc_top_route_4.rst``): 536.9 to 594.2 ps, skew
-       57.3 ps at SS, ``axi_clk`` at 537.2 to 578.5 ps; 324.6 to 408.0 ps, skew 83.5 ps at FF; hold
-       met at FF in func in the flat timing. The sign-off command's clock slew at TT (73.7 ps
-       against 60 ps at four termination hold registers) is still open.
+     - The project's clock check over both clocks and both levels on the routed top 56h
+       (``runs/clock_tree_enc_top.rst``, ``runs/enc_top_route_7.rst``): 512.5 to 588.4 ps, skew
+       76.0 ps at SS, ``axi_clk`` at 512.5 to 551.6 ps; 310.7 to 395.4 ps, skew 84.7 ps at FF. The
+       sign-off command's clocks check passes on top 56h (clock slew 45.5 ps at TT, port skew within
+       its limits), and its slack check meets hold in func at every corner; the flat timing over
+       the three levels misses hold by 1.0 ps at FF on paths from the top into ``enc_term``.
    * - DR-9
      - Two frames that differ only in position 59 or 60 get the same tail syndrome when it is
        taken from position 58, yet the bits of those positions reach the sums of positions 61 to

@@ -13,8 +13,8 @@ specification (Adamant-FEC encoder specification), and every port in the interfa
 supply, clock and time the block.
 
 The views are written by ``make handoff`` into ``build/handoff`` (section 10). The top of record is
-top 56g (``runs/enc_top_route_6.rst``): it is routed to GDS but not signed off. Every figure below
-that comes from it is marked *56g* and will change with the next top. Figures marked *12r* come from
+top 56h (``runs/enc_top_route_7.rst``): it is routed to GDS but not signed off. Every figure below
+that comes from it is marked *56h* and will change with the next top. Figures marked *12r* come from
 the earlier top 12r (``runs/enc_top_route_1.rst``) and were not read again on the later tops, whose
 floorplan and grid differ (``runs/enc_top_route_2.rst``). The partitions
 are slice 9 with its ECO (SIGNOFF PASS, ``runs/enc_slice_route_1.rst``) and term 11 (SIGNOFF PASS,
@@ -94,17 +94,19 @@ Level     Static drop                Share Run
 ========= ========================== ===== ===================
 enc_slice 0.224%                     0.5%  slice 9 with its ECO
 enc_term  within 0.5%                 0.5%  term 11 (release run)
-enc_top   1.554% (VSS), VDD within   1.5%  *56g*, open
+enc_top   1.554% (VSS), 1.44% (VDD)  1.5%  *56h*, open
 ========= ========================== ===== ===================
 
-The top's worst drop on VSS lies at a clock trunk buffer (``clkbuf_trunk_23`` at 123.3, 102.9 um;
-*56g*, sixth whole sign-off run, ``runs/enc_top_signoff.txt``). The serializer's VSS
+The top's worst drop on both rails lies at a clock trunk buffer (``clkbuf_trunk_23`` at 123.3, 102.9
+um; *56h*, seventh whole sign-off run, ``runs/enc_top_signoff.txt``), with each partition counted at
+its own sign-off run's power. The serializer's VSS
 is within the limit there, since the block's VSS pins cover the macro's own M7 VSS stripes, as the
 VDDP pins do, and the chip's M8 straps over the serializer carry its current. VDDP has no drop
 inside the block, since its pins are the macro's own stripes.
 
-The sign-off's power is 170.95 mW (*56g*, sixth whole sign-off run, ``runs/enc_top_signoff.txt``),
-with 85 mW of the serializer on VDDP; its split over the other parts was not read on top 56g. The activity comes
+The sign-off's power is 249.94 mW on the workload at TT (*56h*, seventh whole sign-off run,
+``runs/enc_top_signoff.txt``): each ``enc_slice`` at the 11.98 mW of its own run, ``enc_term`` at the
+31.08 mW of its own, and 85 mW of the serializer on VDDP. The activity comes
 from a testbench run without cell delays, and the macros count only their stated figures, so the
 power is an estimate.
 
@@ -137,17 +139,17 @@ net of the nearest AXI register.
 The Liberty model of the top has no arc from ``ser_refclk`` to ``wclk_out`` or ``aclk_out``
 (section 10). The table below gives the forwarded clocks' rising edges at their output drivers,
 measured in the session of each corner's model, against the mean clock arrival at the top's own
-registers (*56g*, ``build/handoff/enc_top/enc_top_CORNER_clocks.txt``, copied into
-``runs/handoff_manifest.txt``). Top 56g takes ``wclk_out`` from a trunk branch of its own, held
+registers (*56h*, ``build/handoff/enc_top/enc_top_CORNER_clocks.txt``, copied into
+``runs/handoff_manifest.txt``). Top 56h takes ``wclk_out`` from a trunk branch of its own, held
 ahead of the registers' target, so its ``wclk_out`` leaves before the mean.
 
 ======= ======== =============== ======== ======== =============== ========
 Corner  word_clk wclk_out        wclk_out axi_clk  aclk_out        aclk_out
         mean     early, late     offset   mean     early, late     offset
 ======= ======== =============== ======== ======== =============== ========
-SS      706.7    585.4, 659.2    -84.4    692.0    680.3, 779.3    +37.8
-TT      545.8    438.4, 492.9    -80.1    545.1    535.9, 613.5    +29.6
-FF      449.0    351.0, 394.2    -76.4    457.8    449.7, 514.3    +24.1
+SS      706.4    584.9, 658.9    -84.5    691.8    680.2, 779.3    +38.0
+TT      545.5    438.0, 492.6    -80.2    544.9    535.8, 613.5    +29.7
+FF      448.7    350.7, 393.8    -76.4    457.7    449.6, 514.2    +24.2
 ======= ======== =============== ======== ======== =============== ========
 
 All figures are in ps. The offset is the midpoint of the early and late edge less the mean of its
@@ -194,8 +196,8 @@ Ports                         Dir   Clock    Max (ps) Min (ps) Note
 ``rst_n``, ``aresetn``        in    (none)   941      (none)   Bound to the first synchronizer stage
 ============================= ===== ======== ======== ======== ===========================================
 
-Top 56g meets the framer and AXI budgets against the forwarded clocks at their pins. Its whole
-sign-off run (``runs/enc_top_signoff.txt``) times its worst framer path at +7.9 ps at SS
+Top 56h meets the framer and AXI budgets against the forwarded clocks at their pins. Its whole
+sign-off run (``runs/enc_top_signoff.txt``) times its worst framer path at +8.0 ps at SS
 (``fr_data[502]`` into ``io_reg[502]``), the AXI inputs at +258.5 ps at SS and the AXI outputs' hold
 at +53.6 ps at FF, with no miss on a framer or AXI path at any corner.
 
@@ -206,7 +208,7 @@ the block. The serializer's data and status pins are inside the block and need n
 ================
 
 The block has eight scan chains from ``scan_in[c]`` to ``scan_out[c]``, of 2,376 registers (chains
-0, 2, 4 and 6) or 2,375 (chains 1, 3, 5 and 7), 19,004 in all (*56g*, ``runs/scan_enc_top.rst``).
+0, 2, 4 and 6) or 2,375 (chains 1, 3, 5 and 7), 19,004 in all (*56h*, ``runs/scan_enc_top.rst``).
 Chain c runs through two chains of slice c/2, through chain c of ``enc_term`` for c = 0 to 3, and
 ends on a segment of the top's own registers. Every register is an SDFH, whose only output is
 inverting, so the data is inverted at every stage and a chain of odd length delivers the complement
@@ -215,7 +217,7 @@ of what was shifted in.
 Mode shift is ``test_mode`` = 1 and ``scan_en`` = 1. ``test_mode`` selects ``scan_clk`` at the clock
 root and holds every clock gate open, and the chains shift at 100 MHz at most. In mode func both
 must be 0. The shift simulation through all eight chains passes on the final netlists of the three
-levels of top 56g.
+levels of top 56h.
 
 9. Corners, derates and extraction
 ==================================
@@ -273,24 +275,25 @@ propagated through the level's own tree. Their limits are these:
   ``enc_term``) and of ``serdes_tx`` empty, since neither the kit nor the project has their layout.
   The chip merges those layouts by cell name.
 
-``make handoff`` was run on the builds of top 56g, slice 9 with its ECO and term 11 at commit
-5305bb2, and its manifest (``runs/handoff_manifest.txt``) names the three runs and their databases
+``make handoff`` was run on the builds of top 56h, slice 9 with its ECO and term 11 at the commit
+that its manifest names, and its manifest (``runs/handoff_manifest.txt``) names the three runs and their databases
 with their checksums.
 
 11. Open items
 ==============
 
-Top 56g is not signed off (``runs/enc_top_signoff.txt``, sixth whole run, and ``signoff/pending``).
-It meets the framer and AXI budgets of section 7. Those of its open items that reach the chip are
-the following.
+Top 56h is not signed off (``runs/enc_top_signoff.txt``, seventh whole run, and ``signoff/pending``).
+It meets the framer and AXI budgets of section 7, hold at every corner and the clock slew limit.
+Those of its open items that reach the chip are the following.
 
-- Setup misses by 51.0 ps at SS in func at 65 endpoints, 62 of them window SRAM write-data pins
-  (an estimate on the SRAMs' typical view) and three window registers; in shift by 36.8 ps on the
-  serializer's ``tx_fault`` into the AXI fault register; hold by 1.1 ps at FF on one scan hop.
-- 380 pins break the 320 ps slew limit at SS (window outputs up to 470 ps), and the ``test_mode``
-  wire to the termination gate also at TT and FF.
+- Setup misses by 51.2 ps at SS in func at 63 endpoints, the window SRAMs' write-data pins (an
+  estimate on the SRAMs' typical view); in shift by 36.8 ps on the serializer's ``tx_fault`` into
+  the AXI fault register.
+- 11 pins break the 320 ps slew limit at SS (window outputs up to 398 ps, and the ``test_mode`` wire
+  to the termination gate, 427 ps), the ``test_mode`` wire also at TT and FF.
 - The static drop of 1.554% on VSS at a clock trunk buffer (section 4).
-- The route's 6 violations at the partitions' west edges, which leave one short.
-- The flat timing over all three levels misses setup by 51.0 ps at SS in func
-  (``runs/flat_timing_enc_top.rst``). The clock tree lies within its limits at SS and FF (512.6 to
-  588.7 ps at SS, skew 76.0 ps; ``runs/clock_tree_enc_top.rst``).
+- The route's 4 violations at the partitions' west edges, which leave one short.
+- The flat timing over all three levels misses setup by 51.2 ps at SS in func and hold by 1.0 ps at
+  FF on paths from the top into ``enc_term`` (``runs/flat_timing_enc_top.rst``). The clock tree lies
+  within its limits at SS and FF (512.5 to 588.4 ps at SS, skew 76.0 ps;
+  ``runs/clock_tree_enc_top.rst``).

@@ -105,6 +105,7 @@ top 56r   enc_top        route                 17,714   27,154   4,835   62.2  -
 top 56e   enc_top        ECO: not converged    17,714   n/r      n/a     n/a   -50.1     -1,260     +14.1 / +5.1  0        1,397 n/r    enc_top_route_6.rst
 top 56f   enc_top        ECO: 386 left         17,714   32,593   n/a     n/a   -51.0     n/r        n/r           0        386   3,208  enc_top_route_6.rst
 top 56g   enc_top        ECO, GDS, sign-off    17,714   32,593   5,073   62.6  -51.0     -1,276     met / -1.1    0        6     3,035  enc_top_route_6.rst
+top 56h   enc_top        post-ECO, sign-off    17,714   32,596   5,074   62.6  -51.2     -1,250     met / +1.0    0        4     1,955  enc_top_route_7.rst
 ========= ============== ===================== ======== ======== ======= ===== ========= ========== ============= ======== ===== ====== ==============================
 
 The planned sizes are 21,000 cells for a slice and 18,000 for the termination partition. Time is
@@ -182,3 +183,7 @@ new wires, its DRC the router's last count and its Time the router's. Top 56g (c
 route's violated wires kept) went on to GDS and sign-off; its WNS, TNS, hold and DRC are the sign-off
 command's (slack in func, routing), its cells and utilization those of its final stage, its area the
 sign-off command's and its Time the ECO's router.
+Top 56h is top 56g's ECO database taken through the post-route ECO of commit d169e97 to GDS and
+sign-off; its WNS, TNS, hold and DRC are the sign-off command's (slack in func, routing), its cells
+and utilization those of its final stage, its area the sign-off command's and its Time the post-route
+ECO's router.

@@ -32,16 +32,16 @@ enc_term,wire_length_um,150996
 enc_top,bench_cycles,44725
 enc_top,bench_output_gbps,680.1
 enc_top,bench_parity_latency_cycles,10
-enc_top,cell_area_um2,5072.95
+enc_top,cell_area_um2,5073.97
 enc_top,core_area_um2,114452
 enc_top,die_area_um2,114711
 enc_top,excepted_endpoints,1324
 enc_top,exceptions,9
-enc_top,hold_slack_ns,-0.001092
+enc_top,hold_slack_ns,0.001033
 enc_top,max_delays_ns,0.941
 enc_top,period_ns,0.941
-enc_top,power_mw,170.949
-enc_top,setup_slack_ns,-0.050989
+enc_top,power_mw,249.943
+enc_top,setup_slack_ns,-0.051206
 enc_top,synth_cells,17700
 enc_top,timed_endpoints,47378
-enc_top,wire_length_um,1.28674e+06
+enc_top,wire_length_um,1.28686e+06
